@@ -128,12 +128,19 @@ build/%/9_route.sha: build/%/8_groute.odb $(SETTINGS) flow/pnr/levels/%.tcl flow
 build/%/9_route.odb: build/%/9_route.sha
 	$(call run,detail_route)
 
-# The top repairs slew and hold on its routed database before the finish
-build/ljd_top/9_eco.sha: build/ljd_top/9_route.odb $(SETTINGS) flow/pnr/levels/ljd_top.tcl flow/pnr/levels/ljd_top_hold.tcl flow/pnr/eco.tcl flow/sdc/ljd_top.sdc $(MACRO_LIBS) $(SLICE_VIEWS) FORCE
+# The top mends hold and setup on its routed database before the finish, in
+# three sessions, since an extraction spoils the incremental route after it
+ECO_SCRIPTS := flow/pnr/eco_extract.tcl flow/pnr/eco_buffers.tcl flow/pnr/eco.tcl
+
+build/ljd_top/9_eco.sha: build/ljd_top/9_route.odb $(SETTINGS) flow/pnr/levels/ljd_top.tcl flow/pnr/levels/ljd_top_hold.tcl $(ECO_SCRIPTS) flow/sdc/ljd_top.sdc $(MACRO_LIBS) $(SLICE_VIEWS) FORCE
 	$(stamp)
 
 build/ljd_top/9_eco.odb: build/ljd_top/9_eco.sha
-	$(call run,eco)
+	for step in eco_extract eco_buffers eco; do \
+	  LEVEL=ljd_top RESULTS=$(CURDIR)/build/ljd_top SDC=flow/sdc/ljd_top.sdc \
+	    $(OPENROAD) flow/pnr/$$step.tcl > build/ljd_top/9_$$step.log 2>&1 \
+	    || { tail -20 build/ljd_top/9_$$step.log; exit 1; }; \
+	done
 
 build/ljd_top/final.sha: build/ljd_top/9_eco.odb
 

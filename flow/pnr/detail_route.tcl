@@ -4,6 +4,7 @@
 
 source flow/pnr/settings.tcl
 
+set_thread_count $route_threads
 read_db $results/8_groute.odb
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 

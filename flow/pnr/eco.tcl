@@ -4,17 +4,13 @@
 
 source flow/pnr/settings.tcl
 
-read_db $results/9_route.odb
+read_db $results/9_eco_buffers.odb
 read_repair_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-
-# ============================================================================
-# Extracted timing
-# ============================================================================
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
@@ -23,8 +19,8 @@ foreach corner $repair_corners {
   read_spef -corner $corner $results/9_eco.spef
 }
 
-utl::teeFileBegin $results/9_eco.rpt
-puts "Routed, extracted parasitics"
+utl::teeFileAppendBegin $results/9_eco.rpt
+puts "\nHold buffers routed, extracted parasitics"
 report_stage
 puts [format "%-24s %10d" "slew violations" [sta::max_slew_violation_count]]
 utl::teeFileEnd
@@ -34,10 +30,9 @@ utl::teeFileEnd
 # ============================================================================
 
 # Swap flavors only, since the three flavors of a cell share their layout
-# but for the implant and the routed wires stay as they are. An incremental
-# detailed route after hold buffers started over on the whole top in a probe
-# on run T14's database. Tree cells, delay chains, clock gates and the
-# registers that end a path keep their flavor.
+# but for the implant and the routed wires stay as they are. Tree cells,
+# delay chains, clock gates and the registers that end a path keep their
+# flavor.
 set flavors {R L SL}
 
 proc swap_target {inst step} {
@@ -122,18 +117,31 @@ proc worst_slack {kind} {
   return $worst
 }
 
+# Read the SPEF again after swaps, since a swap drops the parasitics of the
+# cell's nets (setup read -1,231.6 ps on run T15's probe route). A flavor
+# swap keeps every wire, so the routed extraction still holds.
+proc reload_parasitics {} {
+  global repair_corners results
+  foreach corner $repair_corners {
+    read_spef -corner $corner $results/9_eco.spef
+  }
+}
+
 # Undo a round that takes the guarded kind below its level before the round,
-# or below zero, and end the swaps there. The swapped cells' nets can lose
-# their extracted parasitics, which read setup at -1,231.6 ps on run T15's
-# probe route even after the undo.
+# or below zero, and end the swaps there
 proc undo_if_worse {swapped kind before} {
   global block
+  if {![dict size $swapped]} {
+    return 0
+  }
+  reload_parasitics
   if {[worst_slack $kind] >= min($before, 0.0) - 0.01} {
     return 0
   }
   dict for {name master} $swapped {
     [$block findInst $name] swapMaster $master
   }
+  reload_parasitics
   return 1
 }
 
@@ -196,6 +204,7 @@ foreach name [dict keys $drivers] {
     incr count
   }
 }
+reload_parasitics
 lappend swap_log [format "slew: %d drivers over the limit, %d swapped faster" [dict size $drivers] $count]
 
 utl::teeFileAppendBegin $results/9_eco.rpt

@@ -126,6 +126,9 @@ set route_adjustment   0.25
 
 set route_iterations   64
 
+# Runs repeat only at one thread count
+set route_threads      8
+
 # A filler of each Vt, since the placer matches the implant of its neighbours
 set filler_cells       {}
 foreach vt {R L SL} {

@@ -46,3 +46,13 @@ set route_setup_repair  1
 # of hold, for the change from route parasitics to extracted ones
 set route_slew_margin   20
 set route_hold_margin   8
+
+# ============================================================================
+# Detailed route and ECO
+# ============================================================================
+
+# Route on 14 threads, since eight iterations at 8 took 1 h 36 min (run T15)
+set route_threads       14
+
+# Hold margin of the routed ECO's buffers, on extracted parasitics
+set eco_hold_margin     3
