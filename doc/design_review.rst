@@ -205,20 +205,21 @@ which runs pass and which have not been run yet.
 |                          | runs 180 ps ahead of its registers. It misses    |            | the ready state and the valid input        |                                |
 |                          | setup by 51 ps on the route's parasitics.        |            | together at one end of the spine.          |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
-| V9 Stacked memories      | The lower memory of each stacked pair abuts the  | medium     | The memories of a column stand 0.96 um     | Run T15's routing did not      |
-| touch                    | upper one, whose lowest M4 pin lies 48 nm above  |            | apart, and the column drops by the gap.    | finish, so the fix is not yet  |
-|                          | its edge. The router left three M4 spacing       |            |                                            | seen in a routed database.     |
+| V9 Stacked memories      | The lower memory of each stacked pair abuts the  | medium     | The memories of a column stand 0.96 um     | Run T16's router left no       |
+| touch                    | upper one, whose lowest M4 pin lies 48 nm above  |            | apart, and the column drops by the gap.    | violation at the gap.          |
+|                          | its edge. The router left three M4 spacing       |            |                                            |                                |
 |                          | violations there in run T14.                     |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
-| V10 Grid vias break V6   | The core grid's stacked vias from the M2 rails   | high       | The connection takes a cut pitch of 0.08   | Not yet judged by sign-off.    |
-| spacing                  | to the M7 straps use pdngen's default arrays,    |            | um, as the memory and slice grids do.      |                                |
-|                          | whose V6 cuts stand closer than the deck's 45    |            |                                            |                                |
-|                          | nm. Sign-off drew 54,469 markers in run T14.     |            |                                            |                                |
+| V10 Grid vias break V6   | The core grid's stacked vias from the M2 rails   | high       | The connection splits only its V6 cuts     | Run T16's sign-off finds no V6 |
+| spacing                  | to the M7 straps use pdngen's default arrays,    |            | onto a 0.08 um pitch (V13).                | spacing marker in its 271      |
+|                          | whose V6 cuts stand closer than the deck's 45    |            |                                            | windows, but the split cuts'   |
+|                          | nm. Sign-off drew 54,469 markers in run T14.     |            |                                            | M6 pads break M6 spacing       |
+|                          |                                                  |            |                                            | (V15).                         |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
 | V11 Row ends fed from    | Rows that end at a memory's halo reach the       | high       | The grid stage puts a strap pair at each   | Not yet judged by sign-off.    |
-| one side                 | nearest M7 strap only from one side, up to 10 um |            | row end that lies over a quarter pitch     |                                |
-|                          | away. The clock buffers at the east end of the   |            | from a strap of either rail, nine in run   |                                |
-|                          | channel between bank 3 and the estimate store    |            | T15.                                       |                                |
+| one side                 | nearest M7 strap only from one side, up to 10 um |            | row end that lies over a quarter pitch     | Run T16's sign-off ended with  |
+|                          | away. The clock buffers at the east end of the   |            | from a strap of either rail, nine in run   | the machine before its ir      |
+|                          | channel between bank 3 and the estimate store    |            | T15.                                       | check.                         |
 |                          | dropped 2.32% on VSS in run T14.                 |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
 | V12 Slice pins on both   | The slice views were written from the SDC's flow | medium     | The views are written in a mode with the   | The crossing check lists every |
@@ -227,10 +228,29 @@ which runs pass and which have not been run yet.
 |                          | and ring_clk and the top's crossing check found  |            |                                            |                                |
 |                          | 1,400 unlisted crossings a mode.                 |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
-| V13 Grid via pads block  | With the cut pitch on the M2 to M7 connection,   | high       | None yet. The cut pitch belongs on V6      | Run T15's probe route, eight   |
-| M3                       | every cut layer of the stack takes it, and the   |            | alone.                                     | iterations.                    |
-|                          | wider M3 pads at the M7 straps left 49 M3        |            |                                            |                                |
-|                          | spacing and short violations against signals.    |            |                                            |                                |
+| V13 Grid via pads block  | With the cut pitch on the M2 to M7 connection,   | high       | The cut pitch is on V6 alone.              | Run T16's route reached 20     |
+| M3                       | every cut layer of the stack takes it, and the   |            |                                            | violations after seven         |
+|                          | wider M3 pads at the M7 straps left 49 M3        |            |                                            | iterations and ended at 1, at  |
+|                          | spacing and short violations against signals.    |            |                                            | a row-end strap pair's M3.     |
 |                          | The router's first stubborn-tiles iteration on   |            |                                            |                                |
 |                          | them grew past 47 GB and was killed.             |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V14 Router starts over   | The eco stage extracted the routed top and then  | high       | Extraction, hold buffers and swaps run in  | Run T16's buffer session       |
+| after an extraction      | put hold buffers and routed them in the same     |            | three sessions, and every cell but the new | routed incrementally, 59       |
+|                          | session. The router treated the whole top as new |            | buffers is locked. Where the router finds  | violations at 20%, then        |
+|                          | and stood at 1,346,909 violations at 60% of its  |            | a pin without an access point, the buffer  | stopped with DRT-1231 on a     |
+|                          | first iteration.                                 |            | session destroys that pin's net's wires    | register beside no new buffer. |
+|                          |                                                  |            | and routes again, up to three times.       | The retry is not yet judged    |
+|                          |                                                  |            |                                            | (run T17).                     |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V15 Split V6 cuts break  | Sign-off's M6 horizontal spacing markers lie     | high       | The V6 cuts are split at a 0.112 um pitch, | Run T16's sign-off, 84,681     |
+| M6 spacing               | along the core grid's M7 straps, where the split |            | which leaves 58 nm of M6 between pads and  | M6.S.2 markers in 271 windows. |
+|                          | V6 cuts sit, most likely between the cuts' M6    |            | 80 nm between cuts.                        | The new pitch is not yet       |
+|                          | pads, which stand closer than the deck's 40 nm.  |            |                                            | judged (run T17).              |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V16 GDS loses joined     | The DEF reader joins a wire whose end segment is | high       | The GDS writer splits each joined path     | A run T16 GDS that let the     |
+| wires                    | shorter than half its width, and the joined part |            | into its segments again, with half the     | warning pass lost 118 wires,   |
+|                          | is missing from the GDS. The GDS writer stops on |            | width at every inner point, and fails      | which sign-off's drc lists.    |
+|                          | the reader's warning.                            |            | where fewer are split than joined.         | The split is not yet judged by |
+|                          |                                                  |            |                                            | sign-off (run T17).            |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+

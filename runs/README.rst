@@ -63,6 +63,15 @@ T15       ljd_top    global route      +0.9        0.0         -2.1    0        
 T15       ljd_top    detailed route    none        none        none    0         49     8,002 um2   ``top_t15.rst``, killed for
                                                                                                     memory at the stubborn
                                                                                                     tiles
+T16       ljd_top    detail placement  -34.6       -0.242      none    0         none   62,853 um2  ``top_t16.rst``, grid's V6
+                                                                                                    cuts split
+T16       ljd_top    clock tree        -135.1      -3.596      -9.1    none      none   7,735 um2   ``top_t16.rst``, after the
+                                                                                                    hold pass
+T16       ljd_top    global route      -15.0       -0.031      -27.8   0         none   8,119 um2   ``top_t16.rst``, route
+                                                                                                    parasitics
+T16       ljd_top    final             +6.4        0.0         -9.6    0         1      8,119 um2   ``top_t16.rst``, flow's
+                                                                                                    extraction, sign-off lost
+                                                                                                    with the machine
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top
@@ -76,7 +85,7 @@ not been tried. The floorplan check first failed on T5 because repair had
 strung 65 buffers on ``scan_en`` and the check stopped tracing at 64; with the
 bound raised it passes 118 items.
 
-Runs T6 to T15 and S5 to S7 are described in their records.
+Runs T6 to T16 and S5 to S7 are described in their records.
 
 
 2 Cell counts
