@@ -12,6 +12,7 @@ source flow/ci/steps.sh
 # Reference model
 # ----------------------------------------------------------------------------
 step model python3 -m pytest -q model
+step gds_writer python3 -m pytest -q flow/gds
 
 # ----------------------------------------------------------------------------
 # Slice flow through detailed placement, beside the benches

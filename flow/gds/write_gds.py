@@ -63,12 +63,37 @@ messages = read_logged(layout, args.def_file, options)
 
 # DEF units of 1000 a micron read exactly at the .lyt's 4000 a micron
 benign = re.compile(r"DEF UNITS does not match reader DBU")
-warnings = [line for line in messages if line.strip() and not benign.search(line)]
+joined = re.compile(r"Joining path \(or parts of it\) because of short-edged")
+warnings = [line for line in messages if line.strip() and not benign.search(line) and not joined.search(line)]
 if warnings:
     failures.append(f"DEF reader gave {len(warnings)} warnings, the first: {warnings[0]}")
+joined_count = sum(1 for line in messages if joined.search(line))
 top = layout.cell(args.top)
 if top is None:
     sys.exit(f"write_gds: {args.def_file} has no cell {args.top}")
+
+# The reader joins a wire whose first or last segment is shorter than half
+# its width, and the joined path is cut square at a zero extension, which
+# loses the corner that the database's segment covers (run T16). Split each
+# joined path into its segments again, with half the width at every inner
+# point, as the database draws them.
+split_count = 0
+for index in layout.layer_indexes():
+    shapes = top.shapes(index)
+    joined_paths = [shape for shape in shapes.each() if shape.is_path() and shape.path.num_points() > 2]
+    for shape in joined_paths:
+        path = shape.path
+        points = list(path.each_point())
+        half = path.width // 2
+        for number in range(len(points) - 1):
+            begin = path.bgn_ext if number == 0 else half
+            end = path.end_ext if number == len(points) - 2 else half
+            segment = db.Path([points[number], points[number + 1]], path.width, begin, end, path.round)
+            shapes.insert(segment).set_properties(shape.properties())
+        shapes.erase(shape)
+        split_count += 1
+if split_count < joined_count:
+    failures.append(f"DEF reader joined {joined_count} wires and {split_count} were split again")
 
 # Cells of LEF macros hold only pins and outlines until their layouts are read
 masters = set()
@@ -150,6 +175,7 @@ for level in range(2, 10):
 
 final.write(args.out)
 
+print(f"{'joined wires split':<24} {split_count:>10}")
 print(f"{'cells':<24} {final.cells():>10}")
 print(f"{'empty cells':<24} {len(empty):>10}  {' '.join(sorted(empty))}")
 for name in sorted(counts, key=lambda name: (name[1], name[0])):
