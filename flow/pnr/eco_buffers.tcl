@@ -68,18 +68,55 @@ filler_placement $filler_cells
 check_placement -verbose
 global_connect
 
+# The router can stop with DRT-1231 on a pin of a net that the buffers did
+# not touch (run T16). Destroy that net's wires too and route again.
 set violations 0
-if {$hold_count} {
-  detailed_route \
-    -output_drc      $results/9_eco_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose         1
-  set violations [drt::detailed_route_num_drvs]
+set access_retries 0
+set max_access_retries 3
+while {$hold_count} {
+  set route_log $results/9_eco_route_try$access_retries.log
+  utl::teeFileBegin $route_log
+  set failed [catch {
+    detailed_route \
+      -output_drc      $results/9_eco_drc.rpt \
+      -droute_end_iter $route_iterations \
+      -verbose         1
+  } message]
+  utl::teeFileEnd
+  if {!$failed} {
+    set violations [drt::detailed_route_num_drvs]
+    break
+  }
+
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]
+      || $access_retries >= $max_access_retries} {
+    error "the ECO's route stopped: $message"
+  }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set term_name [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "the ECO's route stopped on $pin_name, which is not in the database"
+  }
+  set net [[$inst findITerm $term_name] getNet]
+  puts "Pin $pin_name has no access point, so the wires of net [$net getName] are routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set nets [$net getName] $net
+  incr access_retries
 }
 
 utl::teeFileAppendBegin $results/9_eco.rpt
 puts [format "\n%-24s %10d" "hold buffers added" $hold_count]
 puts [format "%-24s %10d" "nets routed again" [dict size $nets]]
+puts [format "%-24s %10d" "access retries" $access_retries]
 puts [format "%-24s %10d" "router violations" $violations]
 puts [format "%-24s %10d" "antenna violations" [check_antennas -report_file $results/9_eco_antennas.rpt]]
 utl::teeFileEnd

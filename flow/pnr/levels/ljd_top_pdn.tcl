@@ -125,10 +125,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $bump_pitch \
 
 # Via arrays at the default cut pitch fail the layout checks from M6 up. The
 # M2 to M7 stacks broke V6 spacing 54,469 times in run T14. Split only the V6
-# cuts onto a 0.08 um pitch, since a cut pitch on the whole stack widened the
-# M3 and M4 pads and left 49 M3 violations at the straps in run T15.
+# cuts, since a cut pitch on the whole stack widened the M3 and M4 pads and
+# left 49 M3 violations at the straps in run T15. Each split cut has its own
+# M6 pad of 54 nm, so the pitch of 0.112 um leaves the deck's 40 nm of M6
+# between pads, where 0.08 left 26 nm (run T16).
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -split_cuts {M6 0.08}
+add_pdn_connect -grid core -layers {M2 M7} -split_cuts {M6 0.112}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
