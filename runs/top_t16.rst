@@ -12,8 +12,8 @@ swaps took effect. The final database meets setup at SS by +6.4 ps and misses
 hold by 9.7 ps at SS and 9.6 ps at FF, with no slew, capacitance or antenna
 miss.
 
-Its ``signoff run`` did not end. The machine was replaced about four hours
-into the run, and its build folder went with it. Before that, the run had
+Its ``signoff run`` did not end. The machine was replaced while it ran, and
+the build folder went with it. Before that, the run had
 failed ``drc`` on seven rules and on 118 wires missing from the GDS (section
 7). The shift and window configurations and the own checks on the final
 databases had passed, apart from the flat timing and the scan simulation,
