@@ -57,6 +57,32 @@ for {set index $first} {[$block findInst hold_pin_$index] ne "NULL"} {incr index
     }
   }
 }
+
+# Route again the signal nets of the route stage's leftover violations
+set route_violations 0
+set report [open $results/9_route_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  incr route_violations
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the route report names net $name, which is not in the database"
+      }
+      if {![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+  }
+}
+close $report
+
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -73,7 +99,7 @@ global_connect
 set violations 0
 set access_retries 0
 set max_access_retries 3
-while {$hold_count} {
+while {$hold_count || $route_violations} {
   set route_log $results/9_eco_route_try$access_retries.log
   utl::teeFileBegin $route_log
   set failed [catch {
@@ -115,6 +141,7 @@ while {$hold_count} {
 
 utl::teeFileAppendBegin $results/9_eco.rpt
 puts [format "\n%-24s %10d" "hold buffers added" $hold_count]
+puts [format "%-24s %10d" "route violations taken" $route_violations]
 puts [format "%-24s %10d" "nets routed again" [dict size $nets]]
 puts [format "%-24s %10d" "access retries" $access_retries]
 puts [format "%-24s %10d" "router violations" $violations]
