@@ -38,7 +38,7 @@ puts [format "%-24s %10d" "antenna violations" [check_antennas -report_file $res
 report_design_area
 utl::teeFileEnd
 
-if {$violations > $route_eco_violations} {
+if {$violations > 0} {
   write_db $results/9_route_failed.odb
   error "detailed routing left $violations violations, listed in $results/9_route_drc.rpt"
 }

@@ -129,9 +129,6 @@ set route_iterations   64
 # Runs repeat only at one thread count
 set route_threads      8
 
-# Router violations that the route stage hands to an eco stage
-set route_eco_violations 0
-
 # A filler of each Vt, since the placer matches the implant of its neighbours
 set filler_cells       {}
 foreach vt {R L SL} {

@@ -56,7 +56,3 @@ set route_threads       14
 
 # Hold margin of the routed ECO's buffers, on extracted parasitics
 set eco_hold_margin     3
-
-# The eco stage routes the nets of a few leftover violations again, since
-# 64 iterations left one M3 spacing violation at a row-end strap (run T16)
-set route_eco_violations 20
