@@ -29,10 +29,12 @@ estimate_parasitics -global_routing
 # Repair setup once more after the hold buffers. In run T17 they took the
 # route's setup TNS from -1.5 to -4.5 ns, with chains of up to five buffers
 # at the estimate store's write data costing about 48 ps a buffer at SS,
-# where the rounds allow 25.
+# where the rounds allow 25. The repair keeps the hold buffers, and routes
+# its own changes, since it stopped with EST-0104 inside an incremental
+# route of this script.
 if {[sta::worst_slack -scene [lindex $repair_corners 0] -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
