@@ -29,10 +29,13 @@ estimate_parasitics -global_routing
 # Repair setup once more after the hold buffers. In run T17 they took the
 # route's setup TNS from -1.5 to -4.5 ns, with chains of up to five buffers
 # at the estimate store's write data costing about 48 ps a buffer at SS,
-# where the rounds allow 25. The repair keeps the hold buffers, and routes
-# its own changes, since it stopped with EST-0104 inside an incremental
-# route of this script.
+# where the rounds allow 25. The repair keeps the hold buffers. A placement
+# estimate first clears the nets that the rounds' database edits left
+# marked, which a route estimate does not, and on which repair_timing
+# stopped with EST-0104.
 if {[sta::worst_slack -scene [lindex $repair_corners 0] -max] < 0} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   global_route -start_incremental
   detailed_placement
