@@ -254,3 +254,15 @@ which runs pass and which have not been run yet.
 |                          | the reader's warning.                            |            | where fewer are split than joined.         | The split is not yet judged by |
 |                          |                                                  |            |                                            | sign-off (run T17).            |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V17 Route hold buffers   | The route stage's hold rounds follow its setup   | high       | A second setup repair follows the rounds,  | Run T17's route stage ends at  |
+| cost setup               | repair and allow 25 ps of setup a buffer, but a  |            | with buffer removal off. A placement       | -39.9 ps and -0.128 ns of TNS, |
+|                          | BUFx2 chain at a memory's write data cost about  |            | estimate first clears the nets that the    | against -70.6 ps and -4.455    |
+|                          | 48 ps a buffer at SS. In run T17 the rounds took |            | rounds' edits leave marked, on which       | ns.                            |
+|                          | the stage's TNS from -1.5 to -4.5 ns.            |            | repair_timing stopped twice with EST-0104. |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V18 Hold buffers over    | The tree stage's hold pass put 10,830 buffers in | high       | None yet.                                  | Open, listed in                |
+| target                   | run T17 against 6,353 in run T16, on a placement |            |                                            | signoff/pending.               |
+|                          | that differs only through the grid's via pitch,  |            |                                            |                                |
+|                          | and the route stage ends at 12.72% of cell area  |            |                                            |                                |
+|                          | in hold buffers against the 10% target.          |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
