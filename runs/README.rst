@@ -72,6 +72,15 @@ T16       ljd_top    global route      -15.0       -0.031      -27.8   0        
 T16       ljd_top    final             +6.4        0.0         -9.6    0         1      8,119 um2   ``top_t16.rst``, flow's
                                                                                                     extraction, sign-off lost
                                                                                                     with the machine
+T17       ljd_top    detail placement  -20.7       -0.693      none    0         none   62,858 um2  ``top_t17.rst``, V6 cuts
+                                                                                                    0.112 um apart
+T17       ljd_top    clock tree        -115.1      -4.312      -30.4   none      none   8,074 um2   ``top_t17.rst``, after the
+                                                                                                    hold pass
+T17       ljd_top    global route      -39.9       -0.128      -23.2   0         none   8,408 um2   ``top_t17.rst``, second
+                                                                                                    setup repair
+T17       ljd_top    detailed route    -55.9       -1.359      -16.5   0         1      8,408 um2   ``top_t17.rst``, own
+                                                                                                    extraction, eco stage not
+                                                                                                    ended
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top
@@ -85,7 +94,7 @@ not been tried. The floorplan check first failed on T5 because repair had
 strung 65 buffers on ``scan_en`` and the check stopped tracing at 64; with the
 bound raised it passes 118 items.
 
-Runs T6 to T16 and S5 to S7 are described in their records.
+Runs T6 to T17 and S5 to S7 are described in their records.
 
 
 2 Cell counts
