@@ -240,8 +240,13 @@ which runs pass and which have not been run yet.
 |                          | session. The router treated the whole top as new |            | buffers is locked. Where the router finds  | violations at 20%, then        |
 |                          | and stood at 1,346,909 violations at 60% of its  |            | a pin without an access point, the buffer  | stopped with DRT-1231 on a     |
 |                          | first iteration.                                 |            | session destroys that pin's net's wires    | register beside no new buffer. |
-|                          |                                                  |            | and routes again, up to three times.       | The retry is not yet judged    |
-|                          |                                                  |            |                                            | (run T17).                     |
+|                          |                                                  |            | and routes again, up to three times.       | In run T17 it stopped the same |
+|                          |                                                  |            |                                            | way on another scan enable     |
+|                          |                                                  |            |                                            | pin, and the retry in the same |
+|                          |                                                  |            |                                            | session stood at 821           |
+|                          |                                                  |            |                                            | violations after its first     |
+|                          |                                                  |            |                                            | iteration and did not end      |
+|                          |                                                  |            |                                            | before the run was stopped.    |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
 | V15 Split V6 cuts break  | Sign-off's M6 horizontal spacing markers lie     | high       | The V6 cuts are split at a 0.112 um pitch, | Run T16's sign-off, 84,681     |
 | M6 spacing               | along the core grid's M7 straps, where the split |            | which leaves 58 nm of M6 between pads and  | M6.S.2 markers in 271 windows. |

@@ -185,9 +185,17 @@ wires of that pin's net, as the stage now does, and routed again.
     [ERROR DRT-1231] Pin u_crossbar.repeat_data\[10\]_reg/SE does not have access point
     Pin u_crossbar.repeat_data\[10\]_reg/SE has no access point, so the wires of net net1669 are routed again
 
-The second route ran pin access again and started its first iteration over,
-at 480 violations at 30%, and the run was stopped during that route for the
-session's end.
+The second route ran pin access again and did not stay incremental. Its first
+iteration ended at 821 violations against the first route's 291 at 60%, and
+its second stood at 768 at 60% when the run was stopped for the session's
+end. A retry in the same session therefore costs a near full route, and the
+destroyed net alone does not explain the count.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 821.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 60% with 768 violations.
 
 6 Not done
 ==========
