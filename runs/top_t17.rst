@@ -15,8 +15,8 @@ second setup repair mended to -39.9 ps on the route's parasitics, with
 
 Detailed routing ended with one violation, which the eco stage took with 69
 hold buffers. Its route stopped with DRT-1231 on a scan enable pin, and the
-retry that the stage now makes was running when the run was stopped for the
-session's end. The swaps, the final stage, the GDS and sign-off were not
+retry that the stage now makes routed nearly the whole top again and was
+stopped at 768 violations in its second iteration. The swaps, the final stage, the GDS and sign-off were not
 reached, so none of the fixes for run T16's drc failures has a sign-off
 result yet.
 
@@ -187,8 +187,8 @@ wires of that pin's net, as the stage now does, and routed again.
 
 The second route ran pin access again and did not stay incremental. Its first
 iteration ended at 821 violations against the first route's 291 at 60%, and
-its second stood at 768 at 60% when the run was stopped for the session's
-end. A retry in the same session therefore costs a near full route, and the
+its second stood at 768 at 60% when it was stopped, since it was not
+converging and the session was ending. A retry in the same session therefore costs a near full route, and the
 destroyed net alone does not explain the count.
 
 ::
