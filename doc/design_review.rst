@@ -354,3 +354,23 @@ which runs pass and which have not been run yet.
 |                          | T14, T18 and this session's retry. No own check  |            | functions, with the synthesized netlist    | multiplexer fails. The tool    |
 |                          | stood in.                                        |            | (make rtl-equiv).                          | row stays open.                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V30 Long tree nets       | The leaf split hangs each copy of a leaf buffer  | medium     | Run T22 put repeaters on every tree net    | Run T22: clock slew met, IR    |
+|                          | on the leaf's parent net. On run T20's tree      |            | over 60 um after the split. It met clock   | 2.11% on VDD, port skew 66.2   |
+|                          | those nets spanned up to 234 um, tree buffer     |            | slew, but IR drop and port skew failed,    | ps on 64 registers. Open.      |
+|                          | inputs saw up to 257 ps of slew at TT, and 50    |            | and the change was reverted.               |                                |
+|                          | register clock pins read up to 86.6 ps against   |            |                                            |                                |
+|                          | 60.                                              |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V31 Ring clocks in shift | In shift mode a slice's clk and ring_clk pins    | high       | Run T22 put delay chains at the ring       | Run T22: flat shift hold +0.1  |
+| mode                     | carry one shift clock. The clk pin's path passes |            | multiplexers' shift clock inputs, to the   | ps at FF and +8.8 ps at SS.    |
+|                          | the root gate and its delay chain, so ring_clk   |            | clk pin's arrival. The change was reverted | Open.                          |
+|                          | ran 61 to 105 ps ahead at SS, and flat shift     |            | with V30.                                  |                                |
+|                          | hold missed by 42.3 ps at FF inside slice 2 in   |            |                                            |                                |
+|                          | run T20.                                         |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V32 Eco name lookup      | The eco stage looked up swap candidates and slew | medium     | The eco stage finds each instance through  | Probe on run T20's routed      |
+|                          | drivers by their timing names, which lack the    |            | its timing object (sta_to_db_inst).        | database: worst slew 325 to    |
+|                          | escapes of the database's bus names. No bus      |            |                                            | 264 ps, misses 2 to 0. Run     |
+|                          | register was swapped, and the slew pass found no |            |                                            | T22: electrical met.           |
+|                          | driver for the two pins over 320 ps.             |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+

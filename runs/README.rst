@@ -98,6 +98,11 @@ T20       ljd_top    detailed route    -5.9        -0.006      -27.6   0        
                                                                                                     7 iterations, 30.9 GB
 T20       ljd_top    GDS, sign-off     -2.3        -0.002      -9.5    0         0      7,634 um2   ``top_t20.rst``, SIGNOFF
                                                                                                     FAIL, drc and routing clean
+T21       ljd_top    GDS, sign-off     -2.3        -0.002      -9.5    0         0      7,634 um2   ``release.rst``, make signoff
+                                                                                                    at 2a8dbb9, repeats T20
+T22       ljd_top    GDS, sign-off     +0.6        0.0         -9.0    0         0      not kept    ``top_t22.rst``, tree
+                                                                                                    repeaters, IR and port skew
+                                                                                                    fail
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top
@@ -111,7 +116,7 @@ not been tried. The floorplan check first failed on T5 because repair had
 strung 65 buffers on ``scan_en`` and the check stopped tracing at 64; with the
 bound raised it passes 118 items.
 
-Runs T6 to T20 and S5 to S8 are described in their records.
+Runs T6 to T22 and S5 to S8 are described in their records.
 
 
 2 Cell counts
