@@ -370,7 +370,17 @@ which runs pass and which have not been run yet.
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
 | V32 Eco name lookup      | The eco stage looked up swap candidates and slew | medium     | The eco stage finds each instance through  | Probe on run T20's routed      |
 |                          | drivers by their timing names, which lack the    |            | its timing object (sta_to_db_inst).        | database: worst slew 325 to    |
-|                          | escapes of the database's bus names. No bus      |            |                                            | 264 ps, misses 2 to 0. Run     |
-|                          | register was swapped, and the slew pass found no |            |                                            | T22: electrical met.           |
-|                          | driver for the two pins over 320 ps.             |            |                                            |                                |
+|                          | escapes of the database's bus names. No bus      |            |                                            | 264 ps, misses 2 to 0. Runs    |
+|                          | register was swapped, and the slew pass found no |            |                                            | T22 and T23: electrical met,   |
+|                          | driver for the two pins over 320 ps.             |            |                                            | shift hold met in T23.         |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V33 Derate on port paths | The capture registers of m_llr_tready share the  | high       | None yet. Less clock path of their own for | Tree stage probe of run T23.   |
+|                          | tree with the port budget's reference register   |            | the port registers, by shorter delay       | Open, listed in                |
+|                          | only down to clkbuf_1_1_0_core_clock, past which |            | chains or by the reference register's      | signoff/pending.               |
+|                          | 340 and 445 ps of clock path at SS are their     |            | branch, is the next attempt.               |                                |
+|                          | own. On run T23's tree stage the 5% derate costs |            |                                            |                                |
+|                          | the path to u_llr_merge.queue_count[2]_reg 78 ps |            |                                            |                                |
+|                          | of hold and 82 ps of setup at SS, and 46 ps of   |            |                                            |                                |
+|                          | hold at FF, against the same path timed without  |            |                                            |                                |
+|                          | it.                                              |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+

@@ -13,9 +13,10 @@ view of both levels from the final databases, as the README lists them in
 section 5. The block is not signed off, and the items that stay open are
 listed in section 7.
 
-Every measured figure below names its run. The top's figures come from run
-T18 and the slice's from run S7, whose records and sign-off figures are kept
-with the run table. A later release run will replace them.
+Every measured figure below names its run. The figures come from release
+1.0, whose release run made the top's run T23 and the slice's run S10 from
+one ``make signoff`` on a clean checkout of commit ``201abcd``. Its record is
+kept with the run table.
 
 
 2 Placement
@@ -94,37 +95,36 @@ following table.
 =============  =====  =======  =======  =====================================
 Level          Mode   VDD      VSS      Run
 =============  =====  =======  =======  =====================================
-``ljd_top``    func   1.82%    1.88%    T18, sign-off
-``ljd_top``    shift  0.25%    0.40%    T18, shift configuration
-``ljd_slice``  func   0.29%    0.31%    S7, sign-off
-``ljd_slice``  shift  0.04%    0.04%    S7, shift configuration
+``ljd_top``    func   1.24%    1.31%    T23, sign-off
+``ljd_top``    shift  0.21%    0.32%    T23, shift configuration
+``ljd_slice``  func   0.31%    0.29%    S10, sign-off
+``ljd_slice``  shift  0.04%    0.04%    S10, shift configuration
 =============  =====  =======  =======  =====================================
 
 Each level meets its share in both modes, and the sums of the two levels,
-2.19% on VSS and 2.11% on VDD in functional mode, stay within the limit of
-both levels together. The IR views give each rail's worst terminal and a drop map
-of each rail and mode. In run T18 the top's worst functional drop on VSS lies
-at slice 2's supply terminal, where the analysis draws that slice's whole
-current, and on VDD in the channel between RE banks 0 and 1, beside bank 1's
-pin edge. In shift mode the worst VSS drop lies at a clock buffer in the
-channel west of the estimate store, and the worst VDD drop in the spine just
-south of that channel. The slice's worst drops lie at the ends of the rails beside
-its staging macros (run S7's record, section 3).
+1.60% on VSS and 1.55% on VDD in functional mode, stay within the limit of
+both levels together. The IR views give each rail's worst terminal and a drop
+map of each rail and mode. In run T23 the top's worst functional drop on VDD
+lies at (241.7, 231.4) um and on VSS at (298.9, 220.9) um, both in the spine
+beside the estimate store, and in shift mode at (311.0, 173.1) and
+(334.0, 181.4) um, at the spine's south edge above slice 2. The slice's worst
+drops lie at the north-west corner of its core in functional mode, and at an
+SRAM clock buffer in shift mode.
 
-.. image:: ../runs/img/ljd_top_ir_func_VSS.png
+.. image:: ../runs/img/ljd_top_ir_func_VSS_t23.png
    :width: 640
 
-.. image:: ../runs/img/ljd_top_ir_func_VDD.png
+.. image:: ../runs/img/ljd_top_ir_func_VDD_t23.png
    :width: 640
 
-The shift maps are ``runs/img/ljd_top_ir_shift_VDD.png`` and
-``runs/img/ljd_top_ir_shift_VSS.png``.
+The shift maps are ``runs/img/ljd_top_ir_shift_VDD_t23.png`` and
+``runs/img/ljd_top_ir_shift_VSS_t23.png``.
 
 Sign-off's analysis takes the supply as 0.7 V, as the IR views record, and
 its percentages are of that supply. The specification's section 14.7 also
-gives the shares in mV of the SS corner's supply. The top's 1.88% on VSS
-is 13.2 mV at 0.7 V, within the top's share as a percentage and above it in
-mV, so the chip's budget must say which supply its percentages count from.
+gives the shares in mV of the SS corner's supply. The top's 1.31% on VSS
+is 9.1 mV at 0.7 V, within the top's share both as a percentage and in mV.
+The chip's budget must still say which supply its percentages count from.
 
 3.3 Power
 ---------
@@ -136,20 +136,20 @@ shift figures come from the shift load run.
 =====================================  ==============  ==============================
 Figure                                 Power           Run
 =====================================  ==============  ==============================
-whole block, workload                  53.88 mW        T18, sign-off
-each slice, workload                   8.84 mW         S7, sign-off
-top's own cells and memories, busy     24.91 mW        T18, window configuration
+whole block, workload                  52.72 mW        T23, sign-off
+each slice, workload                   8.87 mW         S10, sign-off
+top's own cells and memories, busy     23.11 mW        T23, window configuration
 window
-top's own cells and memories, idle     5.79 mW         T18, window configuration
+top's own cells and memories, idle     6.07 mW         T23, window configuration
 window
-slice, busy window                     12.49 mW        S7, window configuration
-slice, idle window                     0.574 mW        S7, window configuration
-standard cells of the top and four     61.10 mW        T18 and S7 windows, own check
+slice, busy window                     12.53 mW        S10, window configuration
+slice, idle window                     0.574 mW        S10, window configuration
+standard cells of the top and four     59.46 mW        T23 and S10 windows, own check
 slices, busy window
-standard cells of the top and four     5.49 mW, 8.99%  T18 and S7 windows, own check
+standard cells of the top and four     5.77 mW, 9.70%  T23 and S10 windows, own check
 slices, idle window                    of busy
-top, shift mode                        7.37 mW         T18, shift configuration
-slice, shift mode                      3.23 mW         S7, shift configuration
+top, shift mode                        7.20 mW         T23, shift configuration
+slice, shift mode                      3.18 mW         S10, shift configuration
 =====================================  ==============  ==============================
 
 The idle figure meets the limit against full load of the specification's
@@ -197,16 +197,22 @@ results in the following table.
 =====================================  ======================================  ===========
 Tree                                   Insertion and skew at SS                Run
 =====================================  ======================================  ===========
-top, ``clk``                           734.2 to 1,182.0 ps over 9,652 sinks    T18
-top, ``clk`` at the slice pins         539.9 to 553.7 ps                       T18
-slice, ``clk``                         298.8 to 385.8 ps, skew 87.0 ps, 3,378  S7
+top, ``clk``                           607.1 to 717.4 ps, skew 110.3 ps over   T23
+                                       9,652 sinks
+top, ``clk`` at the slice pins         441.7 to 473.1 ps                       T23
+top, ``ring_clk``                      473.2 to 523.1 ps, skew 49.9 ps over    T23
+                                       195 sinks
+slice, ``clk``                         228.3 to 308.1 ps, skew 79.8 ps, 3,378  S10
                                        sinks
-slice, ``ring_clk``                    skew 3.7 ps                             S7
+slice, ``ring_clk``                    151.5 to 153.6 ps, skew 2.1 ps          S10
 =====================================  ======================================  ===========
 
-Sign-off's clocks check also holds the registers on each port path close to
-their clock's mean. In run T18 it failed on clock slew at TT, which section 7
-lists.
+The top's sinks include the ten SRAM clock pins, which the tree clocks ahead
+of the register mean on purpose. Over the registers alone
+it is 86.4 ps at SS and 92.5 ps at FF. Sign-off's clocks check also holds
+the registers on each port path close to their clock's mean. In run T23 it
+failed on clock slew at TT and on the port skew of one register, which
+section 7 lists.
 
 
 5 Resets
@@ -295,8 +301,8 @@ clock in the specification, section 12. Chain ``4 + 4s + i`` passes slice s on
 its own chain i. The top's chain view describes all 20 chains with their
 ports, clock, length, parity, the crossings between gated clock subtrees and
 the flops in shift order, and it is checked against both netlists when it is
-written. Run T18's scan simulation shifted 23,657 flops through the 20 chains
-at gate level, and run S7's 3,456 through a slice's four. The top's own four
+written. Run T23's scan simulation shifted 23,657 flops through the 20 chains
+at gate level, and run S10's 3,456 through a slice's four. The top's own four
 chains hold the other 9,833, so a top chain is the longest and sets the
 number of shift pulses.
 
@@ -304,28 +310,24 @@ number of shift pulses.
 7 Open items
 ============
 
-The block is not signed off. The items that stay open after run T18 are listed
+The block is not signed off. The items that stay open after run T23 are listed
 in the following table, each with its figure. Their causes and what was tried
 are in ``signoff/pending`` and in the run records.
 
 =========================  ====================================================  ===========
 Item                       Figure                                                Run
 =========================  ====================================================  ===========
-``ljd_top:slack``          hold misses by up to 15.6 ps at SS in capture and     T18
-                           12.1 ps at FF, with no hold buffer after the route
-``flat_timing``            hold misses by 22.5 ps at FF and 17.1 ps at SS in     T18
-                           func with top and slices flat, setup met
-``ljd_top:drc``            41,780 M6.AUX.3 markers at the grid's via stacks. A   T18
-                           plate over each stack clears them, and the top has
-                           not been routed with the plates
-``ljd_top:routing``        one M3 spacing violation between VSS and a signal     T18
-                           net at a via stack
-``ljd_top:electrical``     slew up to 360.4 ps against 320 ps on 8 pins at SS    T18
-``ljd_top:clocks``         clock slew of 168.2 ps against 60 ps at TT, on 105    T18
-                           of 9,840 clock pins
-``top_hold_buffers``       12.72% of the cell area in hold buffers against       T18
-                           under 10%
-``ljd_top:mutants:all``    25 of 30 mutants caught, one short of the bar         T18
-``ljd_top:rtl``            the check's RTL read takes the kit cells of the       T14, T18
+``ljd_top:slack``          setup misses by 1.6 ps at SS and hold by 9.5 ps at    T23
+                           FF on the paths from ``m_llr_tready``
+``ljd_top:clocks``         clock slew of 86.6 ps against 60 ps at TT on 50 of    T23
+                           9,840 clock pins, port skew of 58.2 ps against
+                           47.15 ps at FF on one register
+``flat_timing``            setup misses by 18.6 ps at SS on the same port        T23
+                           path, hold by 6.2 ps at FF on it and by 42.3 ps at
+                           FF in shift mode inside the slices
+``clock_budget``           register skew 92.5 ps at FF against 90 ps, one        T23
+                           memory and slice 2 outside their windows at SS
+``ljd_top:mutants:all``    25 of 30 mutants caught, one short of the bar         T23
+``ljd_top:rtl``            the check's RTL read takes the kit cells of the       T23
                            clock unit as black boxes, a tool row
 =========================  ====================================================  ===========

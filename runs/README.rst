@@ -103,6 +103,10 @@ T21       ljd_top    GDS, sign-off     -2.3        -0.002      -9.5    0        
 T22       ljd_top    GDS, sign-off     +0.6        0.0         -9.0    0         0      not kept    ``top_t22.rst``, tree
                                                                                                     repeaters, IR and port skew
                                                                                                     fail
+S10       ljd_slice  GDS, sign-off     +24.3       0.0         +1.4    0         0      4,771 um2   ``release.rst``, release 1.0,
+                                                                                                    SIGNOFF PASS
+T23       ljd_top    GDS, sign-off     -1.6        -0.002      -9.5    0         0      7,634 um2   ``release.rst``, release 1.0,
+                                                                                                    eco swaps reach registers
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top
@@ -116,7 +120,7 @@ not been tried. The floorplan check first failed on T5 because repair had
 strung 65 buffers on ``scan_en`` and the check stopped tracing at 64; with the
 bound raised it passes 118 items.
 
-Runs T6 to T22 and S5 to S8 are described in their records.
+Runs T6 to T23 and S5 to S10 are described in their records.
 
 
 2 Cell counts

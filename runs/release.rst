@@ -5,6 +5,8 @@ Release runs
 1 Runs
 ======
 
+Release 1.0 is commit ``201abcd`` with run T23.
+
 A release run is one ``make signoff`` from a clean checkout of the release
 commit, with ``build/`` empty, followed by ``make views`` on its databases.
 The release runs are listed in the following table.
@@ -13,6 +15,8 @@ The release runs are listed in the following table.
 Run    Commit       make signoff  Views       Outcome
 =====  ===========  ============  ==========  ==========================================
 T21    ``2a8dbb9``  4 h 11 min    not ended   slice SIGNOFF PASS (S9), top SIGNOFF OPEN
+T23    ``201abcd``  5 h 22 min    VIEWS PASS  slice SIGNOFF PASS (S10), top SIGNOFF FAIL,
+                                              on a pending row with nothing left to cover
 =====  ===========  ============  ==========  ==========================================
 
 2 Run T21
@@ -50,3 +54,134 @@ SS).
 ``make views`` was started on the run's databases and had not ended when the
 machine that held them was replaced, so run T21 has no views, and its logs
 are lost. The figures above were noted from its reports at the time.
+
+
+3 Run T23
+=========
+
+Run T23 is the release run of version 1.0. It ran ``make signoff`` on a clean
+checkout of commit ``201abcd``, which adds to run T21's commit the eco
+stage's lookup of instances by their database names and the slice's sign-off
+beside the top's layout. The slice's layout took 35 minutes, the top's 2 h 8
+min, and the top's ``signoff run`` 84 minutes, while a probe of the eco
+buffer session ran beside them for an hour (section 4).
+
+.. image:: img/ljd_top_route_t23.png
+   :width: 700
+
+The slice passed sign-off with the figures of run S8 (run S10). The top's
+stages up to the route repeated run T20 to the last figure, and the eco stage
+now swapped registers as well. Its swaps closed the slew on the two pins at
+SS, the shift mode's hold on ``u_re_ingress.accepted[9]_reg`` and part of the
+port path's setup. Sign-off ended in SIGNOFF FAIL only because the
+``ljd_top:electrical`` row of ``signoff/pending`` had nothing left to cover.
+Every other failing item stood under its row.
+
+::
+
+    FAIL  electrical   19 of 20 items passed, 2599 s
+            fail pending/*: nothing fails under the pending row ljd_top:electrical: remove the row
+    OPEN  slack        59 of 63 items passed, 2602 s
+            fail setup/capture/SS: -0.001585 ns (at least 0), m_llr_tready to u_llr_merge.queue_count[2]_reg/D; 1 of 21421 endpoints miss
+            fail hold/capture/FF: -0.009524 ns (at least 0), m_llr_tready to u_llr_merge.queue_count[0]_reg/D; 3 of 21406 endpoints miss
+    OPEN  clocks       19 of 24 items passed, 3864 s
+            fail slew/func/TT: 86.602 ps (at most 60), u_ring_node.out_data[4]_reg/CLK; 50 of 9840 pins over
+            fail port_skew/func/FF/clk: 0.05822 ns (at most 0.04715), u_core_reset_sync.second_reg/CLK at 0.42, mean 0.3618
+    SIGNOFF FAIL ljd_top (not signed off): 25 passed; failed: electrical; open: mutants, rtl, slack, clocks
+
+The eco stage's report reads as follows.
+
+::
+
+    hold round 1: 16 endpoints miss, 7 cells swapped slower input8854 {u_re_ingress.accepted\[9\]_reg} {u_crossbar.queue\[1820\]_reg} {u_re_ingress.queue\[63\]_reg} {u_re_ingress.queue\[12\]_reg}
+    slew: 1 drivers over the limit, 1 swapped faster
+
+    After the swaps
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    ss                0.4          0.0          7.3          0.0
+    ff              204.5          0.0        -23.2        -61.8
+
+The figures of runs T21 and T23 are compared in the following table.
+
+==============================  ======================  ======================
+Figure                          T21                     T23
+==============================  ======================  ======================
+Setup, SS, func and capture     -0.9 and -2.3 ps        -0.2 and -1.6 ps
+Hold, FF, func and capture      -8.6 and -9.5 ps,       -8.6 and -9.5 ps,
+                                8 endpoints             3 endpoints
+Hold, shift, FF                 -6.2 ps                 met
+Electrical slew, SS             325.1 ps on 2 pins      met
+Clock slew, TT                  86.6 ps on 50 pins      86.6 ps on 50 pins
+Port skew, FF                   58.2 ps                 58.2 ps
+IR drop, func, VDD and VSS      1.24% and 1.31%         1.24% and 1.31%
+Power, workload                 52.724 mW               52.724 mW
+Cell area                       7,634.3 um2             7,634.3 um2
+Own checks that fail            flat timing, clock      flat timing, clock
+                                budget                  budget
+==============================  ======================  ======================
+
+``make signoff`` ended with 24 steps passed and 13 failed: the top's
+sign-off, the six runs of the own clock tree check on the top and the six of
+flat timing. The hold buffer area (3.39%), the SLVT share (9.4%),
+utilization and channels, the idle power share (9.70%), the four-state
+netlist checks, the scan simulation of both levels and the RTL proof (14,053
+of 14,053 points) passed. Flat timing misses setup by 18.6 ps at SS and hold
+by 6.2 ps at FF on the port path from ``m_llr_tready``, and hold by 42.3 ps at
+FF in shift mode inside the slices. The clock tree budget misses as in run
+T21.
+
+The remaining port path misses come from the 5% derate on clock paths that
+the port registers do not share with the port budget's reference register.
+On the tree stage's database of this run, the capture registers of
+``m_llr_tready`` share the tree with that register only down to
+``clkbuf_1_1_0_core_clock``, past which 340 and 445 ps of clock path at SS
+are their own. Timed without the derate, the path to
+``u_llr_merge.queue_count[2]_reg`` gains 82 ps of setup and 78 ps of hold at
+SS and 46 ps of hold at FF (review V33).
+
+4 Eco buffer probe
+==================
+
+A copy of run T23's routed database ran the eco stage with its hold buffer
+session (``make build/ljd_top/9_eco.odb TOP_ECO_BUFFERS=1``). The session put
+17 buffers at 17 of the 23 pins under 3 ps of hold, none of them on the paths
+from ``m_llr_tready``, whose pins lack the setup slack that the session keeps.
+Its route stopped as in run T20's probe, and each retry destroyed the named
+net's wires and routed the whole top again, at 29 to 30 GB, about 11 minutes
+an iteration.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 508.
+    [INFO DRT-0199]   Number of violations = 454.
+    [ERROR DRT-1231] Pin u_re_buffer.banks\[2\].u_bank.u_macro/wd_in[7] does not have access point
+    Pin u_re_buffer.banks\[2\].u_bank.u_macro/wd_in[7] has no access point, so the wires of net net6329 are routed again
+    [INFO DRT-0199]   Number of violations = 962.
+    [INFO DRT-0199]   Number of violations = 908.
+    [ERROR DRT-1231] Pin u_llr_merge.combine\[17\]_reg/D does not have access point
+    Pin u_llr_merge.combine\[17\]_reg/D has no access point, so the wires of net _25595_ are routed again
+    [INFO DRT-0199]   Number of violations = 1416.
+
+The violations after each retry's first iteration rose, and the probe was
+stopped after an hour to leave the memory to the release run's sign-off. The
+cause of the missing access points was not found. Destroying every signal
+wire and routing from the kept guides was not tried.
+
+5 Not checked
+=============
+
+``make views`` ran on the release run's databases in the same build folder,
+the slice's views once the slice's sign-off had ended and the top's once its
+``signoff run``, shift and window runs had ended, beside the own checks. It
+wrote and checked all 36 views of both levels in under four minutes.
+
+::
+
+    CHAINS PASS ljd_slice: 4 chains, 3456 cells in the netlist, 80 crossings between gated subtrees
+    VIEWS PASS build/views: 36 views of ljd_slice, ljd_top
+
+The ``ljd_top:electrical`` row was removed from ``signoff/pending`` after the
+run, and no ``signoff run`` has judged the top with the row removed. The eco
+buffer probe was stopped before its route ended, so no sign-off judged its
+buffers. The cause of DRT-1231 on pins that the buffers did not touch is not
+known.
