@@ -1,5 +1,5 @@
 # ============================================================================
-# ljd_top_after_tree.tcl  Delay chains ahead of early clock gates
+# ljd_top_after_tree.tcl  Tree repeaters and delay chains of the top
 # ============================================================================
 
 # The tree builder treats each clock gate as a macro sink. It delays the
@@ -9,6 +9,20 @@
 # tree buffers beside its clock pin, one buffer for each stage delay that its
 # registers run ahead of the mean arrival of the ungated registers of its root.
 set block [ord::get_db_block]
+
+# ============================================================================
+# Long tree nets
+# ============================================================================
+
+# Each copy of a split leaf buffer hangs on the leaf's parent net, and those
+# nets spanned up to 234 um with up to 257 ps of slew at tree buffer inputs
+# at TT in run T20. Repeaters on every clock net past clock_wire_length also
+# take the wire share out of the insertion, which runs at one speed in every
+# corner and shifted registers against the mean from SS to FF.
+set clock_wire_length 60
+repair_clock_nets -max_wire_length $clock_wire_length
+detailed_placement
+estimate_parasitics -placement
 
 # Latest arrival at a pin, over clocks and corners
 proc pin_arrival {iterm} {
@@ -97,14 +111,12 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 set stage_delay 17.0
 set master      [[ord::get_db] findMaster $cts_buffer]
 
-# Chain of buffers beside a gate, ahead of its clock pin
+# Chain of buffers ahead of a clock pin, at the location given
 set chains  0
 set buffers 0
-proc insert_chain {gate stages} {
+proc insert_chain {clock_pin x y stages} {
   global block master chains buffers
-  set clock_pin [$gate findITerm CLK]
-  set previous  [$clock_pin getNet]
-  lassign [$gate getLocation] x y
+  set previous [$clock_pin getNet]
   $clock_pin disconnect
   for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $master clkdelay_${chains}_$stage]
@@ -121,6 +133,12 @@ proc insert_chain {gate stages} {
   incr buffers $stages
 }
 
+# Chain beside a gate, ahead of its clock pin
+proc insert_gate_chain {gate stages} {
+  lassign [$gate getLocation] x y
+  insert_chain [$gate findITerm CLK] $x $y $stages
+}
+
 foreach depth [lsort -integer [dict keys $depths]] {
   estimate_parasitics -placement
   foreach entry [dict get $depths $depth] {
@@ -134,7 +152,7 @@ foreach depth [lsort -integer [dict keys $depths]] {
     if {$stages < 1} {
       continue
     }
-    insert_chain $gate $stages
+    insert_gate_chain $gate $stages
     puts [format "Gate %s (depth %d, %d registers) %.1f ps ahead of the mean of %s, %d buffers" \
       [$gate getName] $depth [llength [dict get $sinks $gate]] $deficit [$root getName] $stages]
   }
@@ -163,10 +181,55 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == 
   if {$stages < 1} {
     continue
   }
-  insert_chain [$driver getInst] $stages
+  insert_gate_chain [$driver getInst] $stages
   puts [format "Slice %s %.1f ps ahead of the register mean, %d buffers" [get_full_name $pin] $deficit $stages]
 }
-puts "Put $buffers buffers ahead of $chains clock gates"
+
+# ============================================================================
+# Slice ring clocks in shift mode
+# ============================================================================
+
+# In shift mode a slice's clk and ring_clk pins carry one shift clock, and the
+# slice's sign-off times them as one clock. The clk pin's path passes the
+# slice's root gate and its delay chain, and in run T20's flat timing the
+# ring_clk pins ran ahead far enough to cost 42 ps of hold inside slice 2 at
+# FF. Each ring multiplexer's shift clock input gets a chain that meets the
+# clk pin's arrival, so functional mode keeps its ring_clk tree.
+#
+# The arrivals are taken with the multiplexers passing their shift clock
+# input alone. A held scan enable gives no arrival past the root gate, and a
+# select input carries data arrivals that hid slice 0's shift clock.
+set clock_muxes [get_cells -hierarchical -filter "ref_name == AO22x2_ASAP7_75t_R" *u_mux]
+foreach input {A1 A2 B2} {
+  set_disable_timing -from $input -to Y $clock_muxes
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+foreach slice [get_cells -hierarchical -filter "ref_name == ljd_slice"] {
+  set core    [sta::sta_to_db_pin [get_pins [get_full_name $slice]/clk]]
+  set ring    [sta::sta_to_db_pin [get_pins [get_full_name $slice]/ring_clk]]
+  set deficit [expr {[pin_arrival $core] - [pin_arrival $ring]}]
+  set stages  [expr {max(int(round($deficit / $stage_delay)), 0)}]
+  puts [format "Slice %s ring_clk %.1f ps ahead of clk in shift mode, %d buffers" \
+    [get_full_name $slice] $deficit $stages]
+  if {$stages < 1} {
+    continue
+  }
+
+  # Up the repair buffers to the multiplexer
+  set mux [[[$ring getNet] getFirstOutput] getInst]
+  while {[$mux findITerm B1] eq "NULL"} {
+    set mux [[[[$mux findITerm A] getNet] getFirstOutput] getInst]
+  }
+  lassign [$mux getLocation] x y
+  insert_chain [$mux findITerm B1] $x $y $stages
+}
+foreach input {A1 A2 B2} {
+  unset_disable_timing -from $input -to Y $clock_muxes
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+puts "Put $buffers buffers in $chains chains"
 global_connect
 detailed_placement
 
