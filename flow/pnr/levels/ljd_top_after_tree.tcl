@@ -20,7 +20,26 @@ set block [ord::get_db_block]
 # take the wire share out of the insertion, which runs at one speed in every
 # corner and shifted registers against the mean from SS to FF.
 set clock_wire_length 60
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing $inst 1
+}
 repair_clock_nets -max_wire_length $clock_wire_length
+
+# Give the repeaters the tree buffer's master, since the walks of the gate
+# chains and the SRAM branches pass tree buffers alone. With the repeaters'
+# own masters, half the gates went without a chain and the SRAM branches
+# tapped the root of their subtree, with up to 14 delay buffers at a
+# memory's clock pin (run T24's first tree).
+set tree_master [[ord::get_db] findMaster $cts_buffer]
+set repeaters   0
+foreach inst [$block getInsts] {
+  if {![dict exists $existing $inst]} {
+    $inst swapMaster $tree_master
+    incr repeaters
+  }
+}
+puts "Put $repeaters repeaters on clock nets over $clock_wire_length um"
 detailed_placement
 estimate_parasitics -placement
 
