@@ -28,9 +28,9 @@ repair_clock_nets -max_wire_length $clock_wire_length
 
 # Give the repeaters the tree buffer's master, since the walks of the gate
 # chains and the SRAM branches pass tree buffers alone. With the repeaters'
-# own masters, half the gates went without a chain and the SRAM branches
-# tapped the root of their subtree, with up to 14 delay buffers at a
-# memory's clock pin (run T24's first tree).
+# own masters, 5 gates got a chain against 55 in run T23, and the SRAM
+# branches tapped the root of their subtree, with up to 14 delay buffers at
+# a memory's clock pin.
 set tree_master [[ord::get_db] findMaster $cts_buffer]
 set repeaters   0
 foreach inst [$block getInsts] {

@@ -67,7 +67,7 @@ proc port_offsets {names means} {
   return $found
 }
 
-# Stage delay at each corner, from the ratio of the register means
+# Port registers by the driver of their clock pin
 set port_drivers {}
 foreach name [dict keys $port_registers] {
   set driver [[[sta::sta_to_db_pin [get_pins $name/CLK]] getNet] getFirstOutput]
@@ -78,6 +78,8 @@ foreach name [dict keys $port_registers] {
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
   set means [register_means]
+
+  # Stage delay at each corner, from the ratio of the register means
   set scale {}
   foreach corner $repair_corners {
     dict set scale $corner [expr {[dict get $means $corner] / [dict get $means [lindex $repair_corners 0]]}]
@@ -95,6 +97,7 @@ for {set round 1} {$round <= 2} {incr round} {
           set worst   [expr {max($worst, abs($shifted))}]
         }
       }
+      # A longer chain has to gain 2 ps
       if {$worst < $best_worst - 2.0} {
         set best_worst  $worst
         set best_stages $stages
