@@ -384,3 +384,24 @@ which runs pass and which have not been run yet.
 |                          | hold at FF, against the same path timed without  |            |                                            |                                |
 |                          | it.                                              |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V34 Port registers       | Sign-off times each port path from a reference   | high       | Commits 5e31f4d and f35fe39 put repeaters  | Run T24: clock slew and port   |
+| against the mean         | register near the register mean and gives it no  |            | of the tree buffer's master on clock nets  | skew met, setup +8.9 ps at SS. |
+|                          | reconvergence credit (0.0 ps on the port paths   |            | over 60 um and, after the SRAM branches, a | Hold at FF still -8.8 ps on    |
+|                          | of run T23), so the 5% derate takes about a      |            | chain ahead of each leaf or gate whose     | m_llr_tready, and VDD drop     |
+|                          | tenth of the mean insertion, 63 ps at SS,        |            | port registers run early, sized at SS and  | 1.911% against 1.9%. Open,     |
+|                          | however much tree the two registers share, and   |            | FF together.                               | listed in signoff/pending.     |
+|                          | V33's next attempt would gain nothing. What the  |            |                                            |                                |
+|                          | tree decides is each port register's offset from |            |                                            |                                |
+|                          | the mean, which on run T23's tree stage ran from |            |                                            |                                |
+|                          | -3.0 to +40.3 ps at SS and from -1.1 to +48.7 ps |            |                                            |                                |
+|                          | at FF, branches with much wire being late at FF. |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V35 Tree stage port      | The tree stage reads the SDC once, right after   | medium     | None in the tree stage. The global route   | Run T24: +2.2 ps of setup at   |
+| reference                | the leaf split, so its repair counts port delays |            | stage reads the SDC afresh and repairs     | SS after the global route's    |
+|                          | from the register that was nearest the mean      |            | against the current mean.                  | repair. Open.                  |
+|                          | then. On run T24's tree its repair read +0.4 ps  |            |                                            |                                |
+|                          | of setup at SS, while a fresh session on its     |            |                                            |                                |
+|                          | database read -7.4 ps. The SDC helper of signoff |            |                                            |                                |
+|                          | refuses a second reading of a port delay with a  |            |                                            |                                |
+|                          | reference pin in one session.                    |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+

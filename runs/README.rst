@@ -107,6 +107,12 @@ S10       ljd_slice  GDS, sign-off     +24.3       0.0         +1.4    0        
                                                                                                     SIGNOFF PASS
 T23       ljd_top    GDS, sign-off     -1.6        -0.002      -9.5    0         0      7,634 um2   ``release.rst``, release 1.0,
                                                                                                     eco swaps reach registers
+T24       ljd_top    clock tree        -189.3      -18.216     -12.5   none      none   7,480 um2   ``top_t24.rst``, port register
+                                                                                                    chains, repeaters, probe
+T24       ljd_top    global route      +2.2        0.0         -5.5    0         none   7,654 um2   ``top_t24.rst``, route
+                                                                                                    parasitics, 3.15% hold
+T24       ljd_top    GDS, sign-off     +8.9        0.0         -8.8    0         0      7,654 um2   ``top_t24.rst``, clocks met,
+                                                                                                    IR 1.911% fails
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top
@@ -120,7 +126,7 @@ not been tried. The floorplan check first failed on T5 because repair had
 strung 65 buffers on ``scan_en`` and the check stopped tracing at 64; with the
 bound raised it passes 118 items.
 
-Runs T6 to T23 and S5 to S10 are described in their records.
+Runs T6 to T24 and S5 to S10 are described in their records.
 
 
 2 Cell counts
