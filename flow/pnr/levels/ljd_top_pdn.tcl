@@ -20,8 +20,12 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 12.0 -offset 
 # Give each row end beside a memory halo its own M7 pair when the nearest
 # strap of either rail stops more than a quarter pitch short of it. Such an
 # end is fed from one side only, and the clock buffers at the east end of a
-# bank channel dropped 2.3% on VSS through 10 um of M2 rail (run T14). A
-# strap counts where half its width lies over the row.
+# bank channel dropped 2.3% on VSS through 10 um of M2 rail (run T14).
+#
+# Count a strap only where its whole width lies over the row. pdngen drops
+# most stacks of a strap that overhangs the row end, and the VDD strap 0.09 um
+# past the east end of the bank 0 channel had stacks on 33 of its 155 rails
+# there, so a repeater at that end dropped 1.91% (run T24).
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set core_box   [$block getCoreArea]
@@ -37,7 +41,7 @@ proc strap_reach {centre segment_left segment_right side} {
   global strap_width
   set left  [expr {max($centre - $strap_width / 2, $segment_left)}]
   set right [expr {min($centre + $strap_width / 2, $segment_right)}]
-  if {$right - $left < $strap_width / 2} {
+  if {$right - $left < $strap_width - 0.001} {
     return 1e6
   }
   if {$side eq "east"} {
@@ -96,6 +100,17 @@ dict for {end spec} $row_ends {
   }
   while {![pair_is_clear $pair_left]} {
     set pair_left [expr {$pair_left + $step}]
+  }
+
+  # Leave out a pair that the straps push beyond reach of the end
+  if {$side eq "east"} {
+    set gap [expr {$right - $pair_left - $pair_width}]
+  } else {
+    set gap [expr {$pair_left - $left}]
+  }
+  if {$gap > $end_reach} {
+    puts [format "Row end %s: no strap pair, the nearest clear place is %.3f um inside" $end $gap]
+    continue
   }
   set ground [expr {$pair_left + $strap_width / 2}]
   lappend straps [list VSS $ground] [list VDD [expr {$ground + $strap_width + $strap_spacing}]]
