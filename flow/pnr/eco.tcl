@@ -41,8 +41,8 @@ utl::teeFileEnd
 
 # Swap flavors only, since the three flavors of a cell share their layout
 # but for the implant and the routed wires stay as they are. Tree cells,
-# delay chains and clock gates keep their flavor. A register that ends a
-# path changes flavor only for hold, as the first choice (see swap_round).
+# delay chains, clock gates and the registers that end a path keep their
+# flavor.
 set flavors {R L SL}
 
 proc swap_target {inst step} {
@@ -73,15 +73,12 @@ proc output_slack {inst kind} {
   return $worst
 }
 
-# Each missing path as its end pin, the end register and the instances along
-# it, endpoint first. Paths are read whole before any slack query, which
-# frees them.
+# Instances along each missing path, endpoint first. Paths are read whole
+# before any slack query, which frees them.
 proc failing_paths {delay} {
   set paths {}
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set end_pin  [$path_end pin]
-    set end      [$end_pin instance]
-    set end_name [expr {$end ne "NULL" ? [[sta::sta_to_db_inst $end] getName] : ""}]
+    set end   [[$path_end pin] instance]
     set insts {}
     foreach pin [lreverse [[$path_end path] pins]] {
       set inst [$pin instance]
@@ -89,51 +86,18 @@ proc failing_paths {delay} {
         lappend insts [[sta::sta_to_db_inst $inst] getName]
       }
     }
-    lappend paths [list $end_pin $end_name $insts]
+    lappend paths $insts
   }
   return $paths
 }
 
 # One swap a missing path and round, at the first cell from its end that has
-# a flavor to go to and slack of the other kind to give.
-#
-# For hold the end register comes first. A slower register needs less hold
-# and costs setup at its own pin, while a slower cell on the path costs every
-# endpoint behind it: the three m_llr_tready paths of run T24 share their
-# first three cells with a path of 20.8 ps setup. Its guard covers the 11 ps
-# more setup time of an RVT flop at SS, on its input and on its output.
-set swap_end_guard 15
-
-proc end_register_swap {end_pin end_name} {
-  global block swap_end_guard
-  set inst [$block findInst $end_name]
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  set target [swap_target $inst -1]
-  set setup  [get_property $end_pin slack_max]
-  if {$target eq "NULL" || ![string is double -strict $setup] || $setup < $swap_end_guard
-      || [output_slack $inst slack_max] < $swap_end_guard} {
-    return NULL
-  }
-  return $target
-}
-
+# a flavor to go to and slack of the other kind to give
 proc swap_round {delay step guard_kind guard} {
   global block
   set swapped [dict create]
   set paths   [failing_paths $delay]
-  foreach path $paths {
-    lassign $path end_pin end_name insts
-    if {$delay eq "min" && $end_name ne "" && ![dict exists $swapped $end_name]} {
-      set target [end_register_swap $end_pin $end_name]
-      if {$target ne "NULL"} {
-        set inst [$block findInst $end_name]
-        dict set swapped $end_name [$inst getMaster]
-        $inst swapMaster $target
-        continue
-      }
-    }
+  foreach insts $paths {
     foreach name $insts {
       if {[dict exists $swapped $name]} {
         break
