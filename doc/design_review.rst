@@ -405,3 +405,18 @@ which runs pass and which have not been run yet.
 |                          | refuses a second reading of a port delay with a  |            |                                            |                                |
 |                          | reference pin in one session.                    |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V36 Row-end strap        | Run T24's worst VDD drop, 1.911% against 1.9%,   | high       | A strap counts for a row end only where    | Run T25: VDD drop 1.09% in     |
+| overhang                 | lay at the east end of the bank 0 channel. The   |            | its whole width lies over the row, and a   | func mode, 0.19% in shift      |
+|                          | VDD strap there overhangs the row end by 0.09    |            | pair that the straps push beyond a quarter | mode. Closed.                  |
+|                          | um, pdngen gave it M2 to M7 stacks on 33 of the  |            | pitch is left out (commit f71fdf9). The    |                                |
+|                          | 155 rails in the channel, and the row-end rule   |            | channel's east end gets a pair at 238.564  |                                |
+|                          | counted it as a feed, so the rail at 230.85 um   |            | um.                                        |                                |
+|                          | was fed from 23 um west.                         |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V37 Eco swaps judged at  | The eco stage times SS and FF. Run T25's swaps   | medium     | Commit ff54fcb reverts the end register    | Probe of the eco stage with TT |
+| two corners              | of the end registers to RVT took hold at FF from |            | swaps. Judging each swap at every corner   | loaded on run T25: hold at TT  |
+|                          | -8.8 to -6.5 ps, but at TT queue_count[0]_reg    |            | that sign-off reads is the next attempt.   | -0.9 to -3.1 ps over the same  |
+|                          | fell from +0.7 to -3.2 ps, and flat setup at SS  |            |                                            | swaps. Open.                   |
+|                          | missed by 7.3 ps on the RVT flop of              |            |                                            |                                |
+|                          | queue_count[2]_reg.                              |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+

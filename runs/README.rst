@@ -113,6 +113,12 @@ T24       ljd_top    global route      +2.2        0.0         -5.5    0        
                                                                                                     parasitics, 3.15% hold
 T24       ljd_top    GDS, sign-off     +8.9        0.0         -8.8    0         0      7,654 um2   ``top_t24.rst``, clocks met,
                                                                                                     IR 1.911% fails
+T25       ljd_top    clock tree        -189.3      -18.216     -12.5   none      none   7,480 um2   ``top_t25.rst``, row-end
+                                                                                                    straps, tree as in T24
+T25       ljd_top    global route      +1.2        0.0         -4.8    0         none   7,644 um2   ``top_t25.rst``, route
+                                                                                                    parasitics, 3.06% hold
+T25       ljd_top    GDS, sign-off     +0.5        0.0         -6.5    0         0      7,644 um2   ``top_t25.rst``, IR 1.09%,
+                                                                                                    hold at TT fails
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top
@@ -126,7 +132,7 @@ not been tried. The floorplan check first failed on T5 because repair had
 strung 65 buffers on ``scan_en`` and the check stopped tracing at 64; with the
 bound raised it passes 118 items.
 
-Runs T6 to T24 and S5 to S10 are described in their records.
+Runs T6 to T25 and S5 to S10 are described in their records.
 
 
 2 Cell counts
