@@ -45,6 +45,14 @@ of run T24 first.
 .. image:: img/ljd_top_ir_func_VSS_t25.png
    :width: 600
 
+The drop maps of run T25 in shift mode follow, VDD first.
+
+.. image:: img/ljd_top_ir_shift_VDD_t25.png
+   :width: 600
+
+.. image:: img/ljd_top_ir_shift_VSS_t25.png
+   :width: 600
+
 The eco stage's report reads as follows.
 
 ::
