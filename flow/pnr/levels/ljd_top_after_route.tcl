@@ -27,10 +27,11 @@ foreach round {route-1 route-2} {
 
 # Paths from the input ports count from the register mean, which moved by up
 # to 20 ps from this stage to the final extraction, and they held most of
-# run T18's hold misses, so they take a margin of their own
+# run T18's hold misses, so they take a margin of their own and keep less
+# setup
 estimate_parasitics -global_routing
 global_route -start_incremental
-insert_hold_buffers route-ports $route_port_hold_margin [all_inputs -no_clocks]
+insert_hold_buffers route-ports $route_port_hold_margin [all_inputs -no_clocks] $route_port_setup_keep
 global_route -end_incremental
 estimate_parasitics -global_routing
 
