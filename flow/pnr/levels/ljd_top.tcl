@@ -51,12 +51,11 @@ set route_slew_margin      30
 set route_hold_margin      10
 set route_port_hold_margin 30
 
-# Setup that a port path keeps past its hold buffers. The 50 ps of the other
-# rounds left m_llr_tready to u_llr_merge.queue_count[0]_reg and [1] without
-# a buffer, with about 50 ps of setup at SS and 6 to 9 ps of hold missed at
-# FF (runs T24 and T25), and setup moved by under 1 ps from the route stage
-# to sign-off in run T25.
-set route_port_setup_keep  15
+# Setup that a port path keeps past its hold buffers at this stage. Sign-off
+# read 49.6 ps of setup on m_llr_tready to u_llr_merge.queue_count[0]_reg in
+# run T24, where this stage reads 34.4 ps (probe T27), and the 15 ps kept in
+# run T26 left that path without a buffer and 6.5 ps short of hold at FF.
+set route_port_setup_keep  0
 
 # ============================================================================
 # Detailed route and ECO

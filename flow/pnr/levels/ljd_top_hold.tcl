@@ -34,6 +34,9 @@ proc insert_hold_buffers {round {margin 0} {from {}} {setup_keep 50.0}} {
     if {$buffers > 0} {
       dict set needs $name [list [sta::sta_to_db_pin $pin] $buffers]
     }
+    if {[llength $from]} {
+      puts [format "Round %s: %-60s hold %7.1f setup %7.1f buffers %d" $round $name $hold $setup [expr {max($buffers, 0)}]]
+    }
   }
   puts [format "Round %s: %d pins under %.0f ps of hold, %d with setup slack to spare" $round [dict size $pins] $margin [dict size $needs]]
   if {![dict size $needs]} {
