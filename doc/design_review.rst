@@ -420,3 +420,24 @@ which runs pass and which have not been run yet.
 |                          | missed by 7.3 ps on the RVT flop of              |            |                                            |                                |
 |                          | queue_count[2]_reg.                              |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V38 Port hold buffers    | The route stage's port round gave a pin a hold   | high       | Commit e6c0ef8 keeps 15 ps of setup on     | Run T26 at e6c0ef8:            |
+| kept out by setup        | buffer only where 50 ps of setup besides 25 ps a |            | port paths, and commit 2970b7f keeps none, | queue_count[1]_reg met,        |
+|                          | buffer remained. The m_llr_tready paths to       |            | which gives queue_count[0]_reg one buffer  | queue_count[0]_reg -7.4 ps at  |
+|                          | u_llr_merge.queue_count[0]_reg and [1] read 34.4 |            | at the global route.                       | FF. Probe T27 at 2970b7f:      |
+|                          | and 40.5 ps of setup there, against 49.6 and     |            |                                            | route-stage hold at FF -2.1    |
+|                          | 55.6 ps at sign-off (run T24), so they got none  |            |                                            | ps, not routed. Open.          |
+|                          | and missed hold at FF in runs T20 to T25.        |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V39 Register skew from   | The own clock tree check reads 156.0 ps of       | medium     | None yet. A tree whose levels follow the   | Own clock tree check on run    |
+| far leaves               | register skew at SS in func mode on run T26's    |            | sinks' spread, or a leaf placed at its     | T26's tree stage database with |
+|                          | tree stage, against a budget of 90 ps. The       |            | cluster's centre with one repeated trunk a | placement parasitics. Open.    |
+|                          | ungated core_clock_regs tree has its three       |            | branch, is the next attempt at the tree    |                                |
+|                          | buffered levels within about 50 um of the clock  |            | stage.                                     |                                |
+|                          | multiplexer near the die's centre, and leaves up |            |                                            |                                |
+|                          | to 150 um away hang on repeated wire.            |            |                                            |                                |
+|                          | u_dispatcher.slice_clock_enable[0]_reg sits at x |            |                                            |                                |
+|                          | = 141 um and arrives 178 ps after its level-3    |            |                                            |                                |
+|                          | buffer through five repeaters, while             |            |                                            |                                |
+|                          | u_dispatcher.candidate[73]_reg, 10 um from its   |            |                                            |                                |
+|                          | level-3 buffer, arrives 23 ps after it.          |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+

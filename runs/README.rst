@@ -119,6 +119,16 @@ T25       ljd_top    global route      +1.2        0.0         -4.8    0        
                                                                                                     parasitics, 3.06% hold
 T25       ljd_top    GDS, sign-off     +0.5        0.0         -6.5    0         0      7,644 um2   ``top_t25.rst``, IR 1.09%,
                                                                                                     hold at TT fails
+S11       ljd_slice  GDS, sign-off     +24.3       0.0         +1.4    0         0      4,771 um2   ``release.rst``, run T26,
+                                                                                                    SIGNOFF PASS
+T26       ljd_top    clock tree        -189.3      -18.216     -12.5   none      none   7,480 um2   ``release.rst``, clean
+                                                                                                    checkout, new machine
+T26       ljd_top    global route      +1.2        0.0         -4.8    0         none   7,644 um2   ``release.rst``, port round
+                                                                                                    keeps 15 ps of setup
+T26       ljd_top    GDS, sign-off     +6.3        0.0         -7.4    0         0      7,644 um2   ``release.rst``, SIGNOFF OPEN,
+                                                                                                    hold met at TT
+T27       ljd_top    global route      +1.2        0.0         -2.1    0         none   7,645 um2   ``release.rst``, probe, port
+                                                                                                    round keeps no setup
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top
@@ -132,7 +142,7 @@ not been tried. The floorplan check first failed on T5 because repair had
 strung 65 buffers on ``scan_en`` and the check stopped tracing at 64; with the
 bound raised it passes 118 items.
 
-Runs T6 to T25 and S5 to S10 are described in their records.
+Runs T6 to T27 and S5 to S11 are described in their records.
 
 
 2 Cell counts

@@ -17,6 +17,8 @@ Run    Commit       make signoff  Views       Outcome
 T21    ``2a8dbb9``  4 h 11 min    not ended   slice SIGNOFF PASS (S9), top SIGNOFF OPEN
 T23    ``201abcd``  5 h 22 min    VIEWS PASS  slice SIGNOFF PASS (S10), top SIGNOFF FAIL,
                                               on a pending row with nothing left to cover
+T26    ``e6c0ef8``  5 h 9 min     VIEWS PASS  slice SIGNOFF PASS (S11), top SIGNOFF OPEN,
+                                              on slack, mutants and rtl
 =====  ===========  ============  ==========  ==========================================
 
 2 Run T21
@@ -185,3 +187,115 @@ run, and no ``signoff run`` has judged the top with the row removed. The eco
 buffer probe was stopped before its route ended, so no sign-off judged its
 buffers. The cause of DRT-1231 on pins that the buffers did not touch is not
 known.
+
+
+6 Run T26
+=========
+
+Run T26 ran ``make signoff`` on a clean checkout of commit ``e6c0ef8`` on a
+new machine, with ``build/`` empty. The commit adds to run T25's flow one
+change, which lets the route stage's port round buffer a port path while 15
+ps of setup remain, where the other rounds keep 50 ps (review V38). The
+slice's layout took 30 minutes and the top's 2 h 21 min, of which the
+detailed route took 1 h 18 min over 7 iterations on 14 threads, at a peak of
+33.4 GB, and ended with no violation. The top's ``signoff run`` took 71
+minutes and its shift configuration 16.
+
+.. image:: img/ljd_top_route_t26.png
+   :width: 700
+
+The slice passed sign-off with the figures of runs S8 and S10 (run S11). The
+top ended in SIGNOFF OPEN, since every failing item stands under its row in
+``signoff/pending``, and it is not signed off. Setup is met with +6.3 ps at
+SS, and hold is met at SS, at TT and in shift mode. At FF, hold misses on
+``m_llr_tready`` to ``u_llr_merge.queue_count[0]_reg`` by 6.5 ps in func and
+7.4 ps in capture, where ``queue_count[2]_reg`` misses by 0.8 ps as well.
+
+::
+
+    OPEN  slack        61 of 63 items passed, 2210 s
+            fail hold/func/FF: -0.006452 ns (at least 0), m_llr_tready to u_llr_merge.queue_count[0]_reg/D; 1 of 21417 endpoints miss
+            fail hold/capture/FF: -0.007351 ns (at least 0), m_llr_tready to u_llr_merge.queue_count[0]_reg/D; 2 of 21406 endpoints miss
+    PASS  ir           2 of 2 items passed, 3941 s
+    PASS  routing      6 of 6 items passed, 4232 s
+    SIGNOFF OPEN ljd_top (not signed off): 27 passed; open: mutants, rtl, slack; not applicable: lock, frozen, antenna, faults
+
+The port round of the route stage put one buffer at ``queue_count[1]_reg``,
+which then met hold, and none at ``queue_count[0]_reg``. The round's log on
+the same tree (probe T27 below) reads these pins as follows.
+
+::
+
+    Round route-ports: u_llr_merge.queue_count[0]_reg/D    hold    -4.8 setup    34.4 buffers 1
+    Round route-ports: u_llr_merge.queue_count[1]_reg/D    hold     0.1 setup    40.5 buffers 1
+    Round route-ports: u_llr_merge.queue_count[2]_reg/D    hold     2.1 setup     2.1 buffers 0
+
+With 15 ps kept and 25 ps a buffer, ``queue_count[0]_reg`` needed 40 ps of
+setup at the route stage and had 34.4, while sign-off read 49.6 ps on that
+path in run T24. The figures of runs T25 and T26 are compared in the
+following table.
+
+==============================  ======================  ======================
+Figure                          T25                     T26
+==============================  ======================  ======================
+Setup, SS                       +0.5 ps                 +6.3 ps
+Hold, FF, func and capture      -5.6 and -6.5 ps,       -6.5 and -7.4 ps,
+                                2 endpoints             2 endpoints
+Hold, TT, func and capture      -2.1 and -3.2 ps        +2.9 and +1.8 ps
+Hold, shift, FF                 met                     +0.2 ps
+IR drop, func, VDD and VSS      1.09% and 1.29%         1.09% and 1.30%
+IR drop, shift, VDD and VSS     0.19% and 0.27%         0.19% and 0.28%
+Power, workload                 52.518 mW               52.521 mW
+Cell area                       7,644.3 um2             7,644.4 um2
+Route time and peak             1 h 20 min, 35.7 GB     1 h 18 min, 33.4 GB
+==============================  ======================  ======================
+
+``make signoff`` took 5 h 9 min and ended with 29 steps passed and 8
+failed: the six runs of the own clock tree check on the top and flat timing
+at FF in func and capture. The hold buffer area (3.06%), the SLVT share
+(9.4%), utilization and channels, the idle power share (9.71%), the
+four-state netlist checks, the scan simulation of both levels and the RTL
+proof passed. Flat timing meets setup in every mode (+2.6 ps at SS in
+capture) and misses hold at FF by 2.1 ps in func and 4.4 ps in capture on
+``queue_count[0]_reg``. The clock tree budget misses with 138.6 ps of
+register skew at SS and 95.8 ps at FF. On run T26's tree stage database the
+extreme registers lie in the ungated ``core_clock_regs`` tree, whose three
+buffered levels stand within about 50 um of the clock multiplexer, so that
+a leaf 135 um away arrives 178 ps after its level-3 buffer through five
+repeaters (review V39). ``make views`` then ran on the run's databases in 10
+minutes and wrote and checked all 36 views.
+
+::
+
+    PASS  top_rtl_equiv  961 s
+    PASS  top_scan_sim  314 s
+    FAIL  flat_timing_capture_FF  108 s
+    29 passed, 8 failed
+    VIEWS PASS build/views: 36 views of ljd_slice, ljd_top
+
+7 Probe T27
+===========
+
+Probe T27 ran the route stage of commit ``2970b7f`` on a copy of run T26's
+tree stage database, by hand. The commit keeps no setup on port paths past
+their hold buffers, since sign-off reads these paths' setup about 15 ps
+above the route stage. The port round then put one buffer at
+``queue_count[0]_reg`` as well, and the stage ended at hold -2.1 ps at FF on
+route parasitics, against -4.8 ps in run T26, with its worst pin now at an
+estimate store memory input. ``queue_count[2]_reg``, with 2.1 ps of setup at
+this stage, still got none.
+
+::
+
+    Round route-ports: 44 pins under 30 ps of hold, 43 with setup slack to spare
+    Round route-ports: 66 buffers
+
+    After repair
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    ss                1.2          0.0         19.0          0.0
+    ff              171.9          0.0         -2.1         -3.1
+
+The probe's detailed route was started once run T26's route had ended, and
+stopped after a few minutes to leave the cores and memory to run T26's
+sign-off. No detailed route, extraction or sign-off has judged commit
+``2970b7f``.
