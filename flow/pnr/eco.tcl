@@ -155,7 +155,12 @@ proc undo_if_worse {swapped kind before} {
   return 1
 }
 
-set swap_setup_guard 30
+# A cell goes slower only with setup to spare past one flavor step, which
+# costs about 8 ps at SS (AND2x2 from L to R, 2.88 fF, 10 ps of slew). This
+# stage's extraction read sign-off's setup at SS to 0.1 ps in run T26, where
+# a guard of 30 ps left u_llr_merge.queue_count[2]_reg 0.8 ps short of hold
+# at FF with 18.3 ps of setup.
+set swap_setup_guard 12
 set swap_hold_guard  5
 set swap_rounds      8
 set swap_log         {}

@@ -57,6 +57,12 @@ set route_port_hold_margin 30
 # run T26 left that path without a buffer and 6.5 ps short of hold at FF.
 set route_port_setup_keep  0
 
+# Setup cost of one port path hold buffer. The kit's SS table gives
+# BUFx2_ASAP7_75t_R 24.4 to 34.0 ps at 5 to 10 ps of input slew and 1.44 to
+# 2.88 fF, before the late derate of 5%. The general rounds keep 50 ps of
+# setup and count 25 ps a buffer.
+set route_port_setup_stage 32
+
 # ============================================================================
 # Detailed route and ECO
 # ============================================================================

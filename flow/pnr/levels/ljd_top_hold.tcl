@@ -4,14 +4,13 @@
 
 # Each pin whose hold slack on the present parasitics is under the margin,
 # and that has setup slack to spare, gets a chain of buffers: one for each
-# 10 ps that it lacks, as long as 25 ps of setup a buffer and the setup to
-# keep, 50 ps unless given, remain. Paths may be limited to those from a list
-# of ports. Returns the number of buffers put in.
-proc insert_hold_buffers {round {margin 0} {from {}} {setup_keep 50.0}} {
+# 10 ps that it lacks, as long as the setup cost of each buffer, 25 ps unless
+# given, and the setup to keep, 50 ps unless given, remain. Paths may be
+# limited to those from a list of ports. Returns the number of buffers put in.
+proc insert_hold_buffers {round {margin 0} {from {}} {setup_keep 50.0} {setup_stage 25.0}} {
   set block       [ord::get_db_block]
   set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set hold_stage  10.0
-  set setup_stage 25.0
 
   # Pins first, since a slack query frees the path ends, and slacks before
   # any edit, since each edit would time the design again
