@@ -129,6 +129,10 @@ T26       ljd_top    GDS, sign-off     +6.3        0.0         -7.4    0        
                                                                                                     hold met at TT
 T27       ljd_top    global route      +1.2        0.0         -2.1    0         none   7,645 um2   ``release.rst``, probe, port
                                                                                                     round keeps no setup
+T28       ljd_top    global route      +1.2        0.0         -2.1    0         none   7,645 um2   ``release.rst``, probe, 32 ps
+                                                                                                    a port buffer, as T27
+T28       ljd_top    GDS, sign-off     -0.4        -0.000      -0.06   0         0      7,645 um2   ``release.rst``, probe, eco
+                                                                                                    guard 12 ps, SIGNOFF OPEN
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top

@@ -299,3 +299,91 @@ The probe's detailed route was started once run T26's route had ended, and
 stopped after a few minutes to leave the cores and memory to run T26's
 sign-off. No detailed route, extraction or sign-off has judged commit
 ``2970b7f``.
+
+8 Probe T28
+===========
+
+Probe T28 ran the top's route, eco and finish stages of commit ``a5a2199``
+by hand on a copy of run T26's tree stage database, and then ``signoff
+run`` on the top with run S11's slice. The stages ahead of the global route
+read nothing that changed after run T26, so their databases stand. The
+commit makes two changes aimed at the two hold misses of run T26.
+
+* The route stage's port round charges each BUFx2_ASAP7_75t_R 32 ps of
+  setup, its delay at SS in the kit's table, in place of 25 ps, and keeps
+  no setup past the buffers (commit ``2970b7f``).
+* The eco stage swaps a cell to a slower flavor with 12 ps of setup at its
+  output in place of 30 ps. One flavor step costs about 8 ps at SS, and the
+  stage's extraction read sign-off's setup at SS to 0.1 ps in run T26, where
+  ``queue_count[2]_reg`` had 18.3 ps of setup and missed hold by 0.8 ps.
+
+.. image:: img/ljd_top_route_t28.png
+   :width: 700
+
+The global route repeats probe T27: one buffer at ``queue_count[0]_reg`` and
+none at ``[2]``, hold at FF -2.1 ps on route parasitics. The detailed route
+took 1 h 20 min over seven iterations, ended with no violation and peaked at
+37.5 GB on 14 threads. The eco stage then slowed the shared input buffer
+``input8854`` of the ``m_llr_tready`` paths from SLVT to RVT, and ended at
+setup +3.8 ps at SS and hold -0.7 ps at FF on one endpoint.
+
+::
+
+    hold round 1: 38 endpoints miss, 5 cells swapped slower max_length9132 place8761 wire9138 input8854 max_length9269
+    hold round 4: 1 endpoints miss, 0 cells swapped slower
+
+    After the swaps
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    ss                3.8          0.0          1.1          0.0
+    ff              190.4          0.0         -0.7         -0.7
+
+Sign-off ends with two misses under half a picosecond, both in capture
+mode. The ``queue_count`` paths now meet hold, and ``[2]`` misses setup at
+SS instead.
+
+::
+
+    OPEN  slack        61 of 63 items passed, 2923 s
+        fail setup/capture/SS: -0.000357 ns (at least 0), m_llr_tready to u_llr_merge.queue_count[2]_reg/D
+        fail hold/capture/FF: -5.9e-05 ns (at least 0), s_re_tdata[47] to u_re_ingress.edge_data[47]_reg/D
+    PASS  routing      6 of 6 items passed, 5384 s
+    SIGNOFF OPEN ljd_top (not signed off): 27 passed; open: mutants, rtl, slack; not applicable: lock, frozen, antenna, faults
+
+The figures of both runs on these endpoints are compared in the following
+table, from sign-off's slack tables in capture mode.
+
+===================================================  ============  ============
+Figure                                               T26           T28
+===================================================  ============  ============
+``queue_count[0]_reg`` hold, FF                      -7.4 ps       +6.4 ps
+``queue_count[2]_reg`` hold, FF                      -0.8 ps       +1.7 ps
+``queue_count[0]_reg`` setup, SS                     +45.4 ps      +1.0 ps
+``queue_count[2]_reg`` setup, SS                     +16.9 ps      -0.4 ps
+``edge_data[47]_reg`` hold, FF                       +2.1 ps       -0.06 ps
+Worst setup, SS, func                                +6.3 ps       +1.1 ps
+===================================================  ============  ============
+
+As RVT, ``input8854`` takes 40.7 ps on the setup path at SS, against a table
+delay of 19.0 ps for its SLVT flavor at 2.88 fF, and sign-off's port budget
+reference register moved from ``u_config_crossing.symbol_count_held[2]_reg``
+in run T26 to ``u_re_buffer.banks[2].u_bank.read_data[52]_reg``, a register at
+the mean arrival. With the two changes together, ``queue_count[2]_reg`` keeps
+about 1.3 ps between its hold at FF and its setup at SS, less than one flavor
+step of any cell on its path. The eco stage read the worst setup at SS as +3.8
+ps after its swaps, 4.2 ps above sign-off's capture mode on this path.
+``edge_data[47]_reg`` lost 2.2 ps of hold at FF against run T26 on a path
+whose three cells were RVT after the eco stage's swaps, and that stage, which
+places no buffers, had nothing left to swap there.
+
+Elsewhere sign-off reads as in run T26. drc, lvs, routing, electrical, IR drop
+(1.09% VDD and 1.29% VSS in func) and power (52.52 mW) pass, and the mutants
+and ``rtl`` rows stand as before. The own checks ran on the probe's final
+database with sign-off's extraction. Flat timing meets hold at FF in every
+mode (+0.6 ps, against -4.4 ps in run T26), meets shift mode, and misses setup
+at SS by 13.6 ps in func and 15.0 ps in capture on ``m_llr_tready`` to
+``queue_count[2]_reg``, against +2.6 ps in capture in run T26. The clock tree
+budget misses as before, with 139.4 ps of register skew at SS and 96.5 ps at
+FF. The hold buffer area is 3.06%. The probe is not the clean ``make signoff``
+of the issue, its shift and window configurations, the scan simulation and the
+RTL proof were not run on it, and run T26 stays the release run whose figures
+the README's table gives.
