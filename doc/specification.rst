@@ -1249,6 +1249,10 @@ the slice. The slice takes the small share because its current reaches its M6
 pins from the top's M7 straps all over its area and travels only a few tens of
 um inside it. The same split applies in functional and in shift mode.
 
+Sign-off judges the drop at SS, 0.63 V and 100 C. The functional drop is taken
+at the average power of the workload's busy window, in which all four slices
+run, and the shift drop at that of the shift window.
+
 14.8 SRAM power
 ---------------
 
@@ -1297,8 +1301,9 @@ remains is leakage of every cell, the ungated top logic (ingress registers,
 dispatcher, ring crossing and reset logic) with its clock tree, and the ring
 domain at 100 MHz. At 35% SLVT and the BUFx4 figure, leakage alone would be
 about ``115,000 x 0.35 x 144 nW = 5.8`` mW, so the SLVT share is kept well
-below its limit to meet the idle budget. The full-load figure comes from the
-first power run.
+below its limit to meet the idle budget. The full-load figure is the power of
+the workload's busy window and the idle figure that of its idle window, both
+at SS, 0.63 V and 100 C, where leakage is largest.
 
 14.10 Shift timing
 ------------------

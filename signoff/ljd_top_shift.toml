@@ -16,3 +16,4 @@ mode     = "shift"
 workload = "+test=shift_load"
 from_ns  = "shift_start_ns"
 to_ns    = "shift_end_ns"
+corner   = "SS"

@@ -19,3 +19,4 @@ window = "busy"
 workload = "test=workload"
 from_ns  = "${window}_start_ns"
 to_ns    = "${window}_end_ns"
+corner   = "SS"

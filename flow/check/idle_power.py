@@ -10,6 +10,7 @@ from pathlib import Path
 # Specification, section 14.9
 IDLE_LIMIT_PCT = 14.0
 SLICE_COUNT    = 4
+TARGET_CORNER  = "SS"
 
 LEVELS  = ("ljd_top", "ljd_slice")
 WINDOWS = ("busy", "idle")
@@ -39,6 +40,13 @@ def standard_cell_mw(folder, level, window):
     if not counted:
         raise Unusable(f"{path}: the power check counted no window")
 
+    # The limit stands at the targets' corner, where leakage is largest
+    corner = re.search(r"\bcorner (\w+)", json.dumps(power))
+    if not corner:
+        raise Unusable(f"{path}: the power check names no corner")
+    if corner[1] != TARGET_CORNER:
+        raise Unusable(f"{path}: the power run is at corner {corner[1]}, not {TARGET_CORNER}")
+
     figures = report.get("figures", {})
     values = {}
     for name in ("power_mw", "macro_power_mw"):
@@ -48,7 +56,7 @@ def standard_cell_mw(folder, level, window):
         values[name] = float(value)
 
     standard = values["power_mw"] - values["macro_power_mw"]
-    print(f"{level:10s} {window:5s} {counted[1]:>10s} to {counted[2]:>10s} ns  "
+    print(f"{level:10s} {window:5s} {corner[1]:3s} {counted[1]:>10s} to {counted[2]:>10s} ns  "
           f"power_mw {values['power_mw']:9.3f}  macro_power_mw {values['macro_power_mw']:9.3f}  "
           f"standard cells {standard:9.3f} mW")
     return standard
