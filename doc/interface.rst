@@ -254,9 +254,11 @@ slice s        ``STATE``      Bit 0 is high while slice s holds a job. Resets ac
 
 A read returns the value captured when the header passed the node.
 
-After a ring reset alone, ``JOBS_DONE`` and ``STATE`` of every slice, including
-a slice that is idle or disabled in ``CONTROL``, return to the slice's values
-with the next snapshot. The top restarts each slice's status hold when the ``CONTROL`` transfer that follows
+After a ring reset alone, ``JOB_COUNT``, ``SYMBOL`` and the ``JOBS_DONE`` and
+``STATE`` of every slice, including a slice that is idle or disabled in
+``CONTROL``, show their core domain's values again within 16 ``ring_clk``
+cycles after ``ring_in_ready`` rises.
+The top restarts each slice's status hold when the ``CONTROL`` transfer that follows
 the ring reset reaches the core, so the slice's clock runs while its status
 crosses again.
 
@@ -285,8 +287,8 @@ accepted then gets sequence number 0. An RE or job held valid across the reset
 is accepted at the first edge with ready high, and nothing offered earlier is
 accepted. ``m_llr_tvalid`` stays low until a new job has produced a word. Jobs
 are accepted at once, but none is granted before the core has reloaded
-``CONTROL`` and the slices have left reset. The reload needs ``ring_clk``
-running and ``ring_rst_n`` high.
+``CONTROL`` and the slices have left reset. The reload needs ``ring_rst_n``
+high, and the specification gives in section 11 when ``ring_clk`` may stop.
 
 A core reset also clears the newest-job record of the release rule. With no
 job sent after the reset, the stream takes exactly 1,024 REs, sequence numbers
@@ -382,8 +384,8 @@ high and the slice has been granted nothing since. ``job_word``, ``job_index``
 and ``job_config`` are valid in that cycle only, and the slice keeps its own
 copy. The slice reads ``kind``, ``first_prb``, ``prb_count``, ``trp``,
 ``c_init``, ``noise_var`` and ``mod_order`` from the job word and ignores the
-other fields. ``idle`` is low from the second ``clk`` edge after the ``job_valid``
-cycle. A ``job_valid`` that reaches a slice holding a job is ignored.
+other fields. ``idle`` is low from the ``clk`` edge after the one that samples
+``job_valid``. A ``job_valid`` that reaches a slice holding a job is ignored.
 
 Loads start no earlier than the cycle after ``job_valid``. A detection job's
 loads are all its estimate words first, for each PRB in order the TRP 0 word
@@ -401,9 +403,9 @@ The slice starts with four result credits. It spends one for each cycle with
 cycle after the pulse, and it never sends with no credit left. An estimate job
 sends one word per PRB in PRB order, and a detection job one LLR word per RE in
 RE order. ``result_last`` marks the last word of the job. ``idle`` rises at the
-second edge after the cycle with the job's last ``result_valid``, which may be
-before its credits have come back. A job with no PRBs, which the top never
-issues, ends at once without a result and still counts in ``JOBS_DONE``.
+``clk`` edge after the one that samples the job's last ``result_valid``, which
+may be before its credits have come back. A job with no PRBs, which the top
+never issues, ends at once without a result and still counts in ``JOBS_DONE``.
 
 7.4 Ring hop
 ------------
@@ -427,8 +429,9 @@ or ``result_credit`` during the reset is ignored, and the top sends none
 because it is in reset itself.
 
 ``ring_rst_n`` acts at a ``ring_clk`` edge at which it is low. The node drops
-the packet in progress, ``ring_out_valid`` is low, and the next byte after the
-reset is taken as a header. A core reset alone leaves the slice's ring node
+the packet in progress and ``ring_out_valid`` is low. The node takes bytes again
+from the first ``ring_clk`` edge at which ``ring_rst_n`` is high, and the first
+byte it takes is a header. A core reset alone leaves the slice's ring node
 running and a ring reset alone leaves its job running.
 
 
@@ -464,7 +467,8 @@ Job table                  new job and full table                       ``job_re
 Ring node                  bytes of one packet                          One byte per cycle. A read addressed to the node leaves with
                                                                         the register value captured at the header, a write is applied
                                                                         one cycle after its fifth byte. A packet for another node
-                                                                        passes unchanged.
+                                                                        passes unchanged. The specification, section 9.1, gives
+                                                                        what a read right behind a write returns.
 ``STATUS`` flag            flag raised and write of 1 in one cycle      The flag stays set.
 ``CONTROL``                ring write and job issue                     A job uses either the whole old or the whole new value, never
                                                                         a mix. Jobs issued after the crossing use the new value.

@@ -600,6 +600,32 @@ QPSK       1      2896
 256QAM     4      314
 =========  =====  ======
 
+Each unit is 4096 times the amplitude unit of its constellation in TS 38.211
+(``1/sqrt(2)``, ``1/sqrt(10)``, ``1/sqrt(42)`` and ``1/sqrt(170)``), so the
+demapper takes a unit-power symbol at 4096 on ``x``. The estimate of section
+8.3 is ``6 sqrt(2) beta`` times the channel for a DMRS of amplitude ``beta``
+relative to one data layer. ``W`` of section 8.4 is then about ``2^24`` times
+the pseudo-inverse of the estimate, and ``x`` about ``2^15 / (6 sqrt(2) beta)``
+times the unit-power symbol. Section 8.4 therefore delivers 4096 at
+``beta = 2 sqrt(2) / 3``, a DMRS 0.51 dB below the data. The RE scaling cancels
+between the estimate and the data. It only has to keep ``g00``, ``g11``,
+``g01``, ``Wr`` and ``W`` unsaturated and ``g00`` and ``g11`` at 100 or above,
+where the floors of the shifts move the scale by under 1%. A ``noise_var``
+above zero shrinks ``x`` as MMSE detection does. The scale at three DMRS
+amplitudes is listed in the following table.
+
+========================  ===========  =================
+DMRS amplitude ``beta``   DMRS power   Unit-power symbol
+========================  ===========  =================
+``2 sqrt(2) / 3``         -0.51 dB     4,096
+1                         0 dB         3,862
+``sqrt(2)``               +3 dB        2,731
+========================  ===========  =================
+
+The design applies no gain to ``x``, so at any other DMRS amplitude the
+inner-bit LLRs of 16QAM and above are biased. Two CDM groups without data take
+the 3 dB boost of the last row.
+
 ::
 
     v0 = v
@@ -623,6 +649,9 @@ A second occasion combines each field with its merge buffer entry (section
 ::
 
     out_j = sat_6(entry_j + llr_j)       j = 8l + b
+
+The combination covers all 16 fields, whatever the ``mod_order`` of either
+occasion, so a field that one occasion leaves at zero carries the other's LLR.
 
 8.6 Intermediate widths
 -----------------------
@@ -673,9 +702,10 @@ input and beside the pins of each slice, and each node delays every byte by one
 bytes of a packet may be separated by idle cycles. For a read addressed to it,
 the node replaces the four data bytes with the register value captured when the
 header passed. A write addressed to it takes effect one cycle after its fifth
-byte has passed. A packet for an unknown node passes unchanged, and a read of
-an unknown register of a known node returns 0. A write to a read-only or unknown
-register is ignored.
+byte has passed, so a read whose header directly follows that byte returns the
+value before the write. A packet for an unknown node passes unchanged, and a
+read of an unknown register of a known node returns 0. A write to a read-only
+or unknown register is ignored.
 
 The four slices are copies of one hardened block and cannot know their place in
 the chain. Every slice node therefore answers to node 1 and forwards each header
@@ -766,9 +796,12 @@ Clock                               Source                      Period          
 ==================================  ==========================  ===========================  ===========================================
 
 ``clk``, ``ring_clk`` and ``scan_clk`` are asynchronous to each other. The
-output ``shift_clk_out`` forwards ``shift_clk0`` to the tester, so the scan
-ports have the phase of their clock at the boundary. ``shift_clk1`` to
-``shift_clk3`` follow it by 2.5, 5 and 7.5 ns.
+cycle counts and bounds of the interface description hold at the periods of
+this table, at any phase between the clocks. The ring bounds of its section 5
+and the status hold of section 10.4 depend on the ratio of ``clk`` to
+``ring_clk``. The output ``shift_clk_out`` forwards ``shift_clk0`` to the
+tester, so the scan ports have the phase of their clock at the boundary.
+``shift_clk1`` to ``shift_clk3`` follow it by 2.5, 5 and 7.5 ns.
 
 10.2 Shift clock generation
 ---------------------------
@@ -891,11 +924,19 @@ ring (``ring_rst_n``)    every ring register back to its reset value, the packet
                          position in every node                                      until the reset values have crossed
 =======================  ==========================================================  ==========================================================
 
-After a ring reset the counts return with the next snapshot from the core, so
-a ring reset shows zero counts only for a few ring cycles. This holds for an
+After a ring reset the counts return with the snapshots from the core, within
+the bound that the interface description gives in section 5. This holds for an
 idle slice too, because the renewed status hold of section 10.4 runs its clock.
-After a core reset no job is granted until the ``CONTROL`` reload has arrived,
-which needs ``ring_clk`` running and the ring domain out of reset.
+After a core reset no job is granted until the ``CONTROL`` reload has arrived
+from the ring domain.
+
+In ``func``, ``ring_clk`` runs whenever ``clk`` runs. It may stop low while
+``rst_n`` is low and stay stopped after the core reset ends, and the host then
+sends no job until ``ring_clk`` runs again. The ring side answers the core's
+reload request during the reset, so the reload can arrive with ``ring_clk``
+stopped and jobs can be granted. A slice that finishes a job and whose status
+hold ends before ``ring_clk`` runs again keeps a stale ``JOBS_DONE`` until its
+next job, beyond the bound of section 5 of the interface description.
 
 SRAM contents are not cleared by either reset and hold no valid data after a
 core reset. The core samples configuration only at issue, so a job in flight
@@ -1197,9 +1238,10 @@ The RE writer moves four REs every five cycles, 0.8 RE per cycle, which is above
 the 0.5 that the pool consumes.
 
 The top-level testbench measures both rates on the full design at
-``CMAC_COUNT`` 2. Its workload run sustains 0.639 detected RE per cycle, and
-its long_job run takes 5.625 cycles per RE from the job's acceptance to its
-last word, dispatch and loading included.
+``CMAC_COUNT`` 2. On the frozen RTL (section 17), sign-off's bench check
+measures 0.6384 detected RE per cycle in the workload run and 5.6333 cycles
+per RE in the long_job run, from the job's acceptance to its last word,
+dispatch and loading included.
 
 14.6 Cells and area
 -------------------
