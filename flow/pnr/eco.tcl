@@ -42,13 +42,19 @@ utl::teeFileEnd
 # Swap flavors only, since the three flavors of a cell share their layout
 # but for the implant and the routed wires stay as they are. Tree cells,
 # delay chains, clock gates and the registers that end a path keep their
-# flavor.
+# flavor. Repeaters on clock nets carry the router's names (wire, max_length)
+# and are known by the clocks at their outputs.
 set flavors {R L SL}
 
 proc swap_target {inst step} {
   global flavors
   if {[regexp {^(clk|delaybuf)} [$inst getName]]} {
     return NULL
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]]} {
+      return NULL
+    }
   }
   set name [[$inst getMaster] getName]
   if {[string match ICG* $name] || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavor]} {
