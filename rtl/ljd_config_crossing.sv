@@ -56,6 +56,8 @@ module ljd_config_crossing
   logic [15:0] symbol_count;
   logic        status_request;
   logic        status_acknowledge_core;
+  logic [4:0]  status_quiet_count;
+  logic        status_quiet;
   logic        status_start;
   logic [1:0]  status_held;
   logic [31:0] job_count_held;
@@ -109,10 +111,11 @@ module ljd_config_crossing
     end
   end
 
+  // No reset, so that a ring reset never changes the set under a copy. The
+  // request has been low for a ring_clk cycle at every load, longer than the
+  // two clk cycles in which the core can still copy after its last sample.
   always_ff @(posedge ring_clock) begin
-    if (!ring_rst_n) begin
-      config_held <= CONFIG_RESET;
-    end else if (config_start) begin
+    if (config_start) begin
       config_held <= control;
     end
   end
@@ -234,7 +237,20 @@ module ljd_config_crossing
     end
   end
 
-  assign status_start = !status_request && !status_acknowledge_core;
+  // Request low for 31 cycles before each snapshot
+  // The ring side can still copy the snapshot up to two ring_clk periods after
+  // its last sample of a high request, also once a reset of either side has
+  // cut the handshake short. The snapshot changes only after that time.
+  always_ff @(posedge core_clock) begin
+    if (!core_rst_n || status_request) begin
+      status_quiet_count <= '0;
+    end else if (!status_quiet) begin
+      status_quiet_count <= status_quiet_count + 5'd1;
+    end
+  end
+
+  assign status_quiet = &status_quiet_count;
+  assign status_start = !status_request && !status_acknowledge_core && status_quiet;
 
   // Flags gathered since the last snapshot
   always_ff @(posedge core_clock) begin
@@ -257,13 +273,9 @@ module ljd_config_crossing
     end
   end
 
+  // No reset, so that a core reset never changes the snapshot under a copy
   always_ff @(posedge core_clock) begin
-    if (!core_rst_n) begin
-      status_held        <= '0;
-      job_count_held     <= '0;
-      symbol_number_held <= '0;
-      symbol_count_held  <= '0;
-    end else if (status_start) begin
+    if (status_start) begin
       status_held        <= {malformed_pending, late_pending};
       job_count_held     <= job_count;
       symbol_number_held <= symbol_number_core;
