@@ -731,7 +731,7 @@ job, so no slice synchronizes configuration on its gated clock.
 The status runs the other way. ``JOB_COUNT`` and ``SYMBOL`` are counted in the
 top's core domain, and the late and malformed events are gathered there. A
 snapshot of them crosses to the ring node as held data with a request and an
-acknowledge, and a new snapshot starts as soon as the previous one has been
+acknowledge, and a new snapshot starts once the previous one has been
 acknowledged. The ring node copies the counts and sets the ``STATUS`` flags from
 each snapshot, so the flags stay sticky in the ring domain while the counts
 follow the core.
@@ -742,6 +742,20 @@ its ring clock in the same way, repeating the handshake about every eight
 each slice's root gate open after the slice goes idle and after a ring reset
 (status hold, section 10.4). Apart from these and the reset synchronizers, the
 design has no clock-domain crossing.
+
+In every crossing the sending side loads the held data only as it raises a new
+request, and no reset changes the held data. The receiving side copies the
+data at most two of its own clock cycles after its last sample of a high
+request, so each new request waits until the previous one has been low for
+longer than that. A ``CONTROL`` request follows at least one ``ring_clk`` cycle
+after the previous one fell. A status request follows at least 31 ``clk``
+cycles (29 ns) after the previous one fell, which covers two ``ring_clk``
+periods. The rule holds however a handshake was cut short, by a reset of either
+side or by a slice clock stopped at its root gate, so the receiving side always
+copies a whole held value. A reset loses at most the transfer under way, and the
+next transfer starts from the states that the reset leaves. After a core reset
+a status register therefore shows its old value until the first snapshot taken
+after the reset arrives.
 
 
 10 Clocks and modes

@@ -92,7 +92,7 @@ reason = "request and acknowledge of the status snapshot, each through a two-flo
 scheme = "qualified"
 from   = ["status_crossing.held[*]_reg"]
 to     = ["status_crossing.value[*]_reg"]
-reason = "held snapshot, loaded on the ring side only once the synchronized request arrives, and held until it is acknowledged"
+reason = "held snapshot, copied by the ring side only once the synchronized request arrives, and loaded by the core only with a new request at least 31 clk cycles after the previous one fell, so that no reset of either side changes it while the ring side can copy it"
 
 # A chain that ends on the ring tree drives its scan_out port, which the SDC
 # times against clk. The tester reads scan_out in shift mode only, where one

@@ -119,7 +119,7 @@ reason = "CONTROL request and status acknowledge, each through a two-flop synchr
 scheme = "qualified"
 from   = ["u_config_crossing.config_held[*]_reg"]
 to     = ["u_config_crossing.llr_shift[*]_reg", "u_config_crossing.slice_mask[*]_reg"]
-reason = "CONTROL set held on the ring side from the request until the acknowledge, taken by the core only once the synchronized request arrives (Eibar-LJD specification, 9.3 Crossings)"
+reason = "CONTROL set held on the ring side, taken by the core only once the synchronized request arrives, and loaded only with a new request at least one ring_clk cycle after the previous one fell, so that no reset of either side changes it while the core can take it (Eibar-LJD specification, 9.3 Crossings)"
 
 # Core clock to ring clock
 [[crossing]]
@@ -131,7 +131,7 @@ reason = "CONTROL acknowledge, the core's reload request after its own reset, an
 scheme = "qualified"
 from   = ["u_config_crossing.status_held[*]_reg", "u_config_crossing.job_count_held[*]_reg", "u_config_crossing.symbol_number_held[*]_reg", "u_config_crossing.symbol_count_held[*]_reg"]
 to     = ["u_config_crossing.status[*]_reg", "u_config_crossing.job_count_ring[*]_reg", "u_config_crossing.symbol_number_ring[*]_reg", "u_config_crossing.symbol_count_ring[*]_reg"]
-reason = "status snapshot held on the core side from the request until the acknowledge, taken by the ring node only once the synchronized request arrives (Eibar-LJD specification, 9.3 Crossings)"
+reason = "status snapshot held on the core side, taken by the ring node only once the synchronized request arrives, and loaded only with a new request at least 31 clk cycles after the previous one fell, so that no reset of either side changes it while the ring node can take it (Eibar-LJD specification, 9.3 Crossings)"
 
 # Scan ports
 # Each top chain ends on the ring tree and drives scan_out, which the SDC
