@@ -737,7 +737,7 @@ each snapshot, so the flags stay sticky in the ring domain while the counts
 follow the core.
 
 Each slice crosses ``JOBS_DONE`` and its busy bit from the slice's core clock to
-its ring clock in the same way, repeating the handshake about every eight
+its ring clock in the same way, repeating the handshake about every six
 ``ring_clk`` cycles. The handshake needs the slice's core clock, so the top keeps
 each slice's root gate open after the slice goes idle and after a ring reset
 (status hold, section 10.4). Apart from these and the reset synchronizers, the
