@@ -158,9 +158,9 @@ symbol may have any number of REs.
 ``job_ready`` is high while the free table entries outnumber the accepted jobs
 that have not yet reached the table, and low in reset. It does not depend on
 ``job_data``, so a malformed, late or zero-PRB job also waits for a free entry
-although it never takes one. Each accepted job
-is counted in ``JOB_COUNT`` and checked as the specification describes in
-section 3.
+although only those that become void entries (specification, section 7.4)
+take one. Each accepted job is counted in ``JOB_COUNT`` and checked as the
+specification describes in section 3.
 
 Whether a job is late depends on the release pointer, which moves with the
 slices' progress. The outcome is fixed in two cases. A job whose ``first_re``

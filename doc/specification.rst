@@ -161,10 +161,11 @@ occasion on the same half. The pairing check enforces this rule. A first sent
 too early is retired as malformed, so the merge unit never holds a first
 occasion that waits for a second not yet accepted (section 16).
 
-A job with a ``prb_count`` of zero that passes the checks only moves the
-requested release point (section 5.3) and retires at once without an error. A
-zero-PRB first or second occasion still counts in the pairing of its half, so
-its partner fails the count check unless it has zero PRBs too.
+A job with a ``prb_count`` of zero that passes the checks moves the requested
+release point (section 5.3) and sends nothing. A zero-PRB estimate or single
+job retires at once without an error. A zero-PRB first or second occasion is
+entered as a void entry (section 7.4), so it counts in the pairing of its half
+and its partner fails the count check unless it has zero PRBs too.
 The late check also bounds how far ahead a job may be sent, which is less than
 2^17 REs beyond the release pointer.
 
@@ -334,8 +335,8 @@ and in reset. The condition uses ``next`` rather than ``write`` so that REs
 still in the ingress pipeline can never overwrite an unreleased RE.
 
 The dispatcher keeps a newest-job record, the ``first_re`` of the newest job
-that passed the checks, zero-PRB jobs included. Void entries and rejected jobs
-never change it, and a core reset sets it to 0. The requested release point is
+that passed the checks, zero-PRB jobs included. A job that fails a check never
+changes it, and a core reset sets it to 0. The requested release point is
 the smallest of the newest-job record, the ``first_re`` of the oldest entry
 that no sequencer has taken yet, and the next RE of every loading sequencer.
 Jobs arrive in order of ``first_re`` (section 3), so the oldest waiting entry
@@ -401,7 +402,8 @@ detection, single or second   its last word enters the LLR output queue
 detection, first              its last word is written into the merge buffer
 void first                    the merge unit sets the discard mark (section 7.4)
 void second                   the merge unit receives it (section 7.4)
-malformed, late or zero-PRB   at once, without a table entry
+malformed or late             at once, without a table entry
+zero-PRB estimate or single   at once, without a table entry
 ============================  =====================================================
 
 Both the estimate store and the merge unit lie in the spine next to the
@@ -474,11 +476,13 @@ word. Words of different jobs may interleave on the output, each with its own
 A first or second occasion that fails only the range, count or late checks of
 section 3 is not simply dropped, because its partner would then wait for ever.
 It is entered as a void entry with the merge dependencies of its occasion. A
-void entry takes no estimate store dependency, and no job waits for it on the
-estimate store. A void second waits for the retirement, not only the issue, of
-the earlier first on its half. A void entry needs no REs and no slice, and is
-issued to the merge unit when it is the oldest ready entry, in age order with
-the jobs. The outcome is listed in the following table.
+first or second occasion with zero PRBs that passes the checks is entered as a
+void entry too, so that its partner finds the merge state of its half as the
+pairing left it. A void entry takes no estimate store dependency, and no job
+waits for it on the estimate store. A void second waits for the retirement, not
+only the issue, of the earlier first on its half. A void entry needs no REs and
+no slice, and is issued to the merge unit when it is the oldest ready entry, in
+age order with the jobs. The outcome is listed in the following table.
 
 ============  ==================================================================
 Void entry    Action at issue
@@ -1470,7 +1474,7 @@ become written for the oldest entry that lacks them, estimate jobs have one
 TRP and occasions use one merge half.
 
 Job contents, arithmetic, resets, the ring and clock gating are outside both
-models. The rule that void and rejected jobs never change the newest-job record
+models. The rule that rejected jobs never change the newest-job record
 (section 5.3) is reasoned, not checked. No run used fewer than two enabled
 slices, although with the host rule of section 3 one slice suffices.
 

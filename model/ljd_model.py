@@ -393,8 +393,6 @@ class MergeBuffer:
         self.state[half] = self.DISCARD
 
     def void_second(self, half):
-        if self.state[half] == self.DISCARD:
-            raise ModelError(f"void second occasion on half {half} after a void first")
         self.state[half] = self.IDLE
         self.entries[half] = []
 
@@ -467,9 +465,9 @@ class Reference:
         malformed = self.is_malformed(job)
         late = self.is_late(job)
         if job.prb_count == 0 and not malformed and not late:
-            if job.is_merge():
-                raise ModelError(f"{job.describe()} is a zero-PRB merge job")
             self.newest_first_re = job.first_re
+            if job.is_merge():
+                self.void_occasion(job)
             return JobResult(index, word, job, "zero")
 
         if malformed or late:
@@ -480,16 +478,21 @@ class Reference:
             if job.reserved != 0:
                 raise ModelError(f"{job.describe()} has reserved bits set on a merge job, "
                                  "which the void rules leave open")
-            if job.occasion == FIRST:
-                self.merge.void_first(job.half)
-                return JobResult(index, word, job, "void first")
-            self.merge.void_second(job.half)
-            return JobResult(index, word, job, "void second")
+            return JobResult(index, word, job, self.void_occasion(job))
 
         self.newest_first_re = job.first_re
         if job.kind == KIND_ESTIMATE:
             return self.run_estimate(index, word, job)
         return self.run_detection(index, word, job)
+
+    # A zero-PRB first or second is a void entry too, so it keeps the merge
+    # state of its half in step
+    def void_occasion(self, job):
+        if job.occasion == FIRST:
+            self.merge.void_first(job.half)
+            return "void first"
+        self.merge.void_second(job.half)
+        return "void second"
 
     def run_estimate(self, index, word, job):
         result = JobResult(index, word, job, "estimate")

@@ -1,6 +1,7 @@
 # ============================================================================
 # test_model  Self-test of the reference model and its vectors
 # ============================================================================
+import dataclasses
 import pathlib
 import sys
 
@@ -118,6 +119,26 @@ def test_combining():
     merge.void_second(1)
     merge.first(1, [[-1] * 16])
     assert merge.second(1, [[-1] * 16]) == [[-2] * 16]
+
+
+def test_zero_prb_occasions():
+    reference = model.Reference([])
+    void_first = model.Job(kind=model.KIND_DETECTION, first_re=0, first_prb=300, prb_count=0,
+                           job_id=1, occasion=model.FIRST, half=0)
+    zero_second = model.Job(kind=model.KIND_DETECTION, first_re=0, first_prb=0, prb_count=0,
+                            job_id=2, occasion=model.SECOND, half=0)
+    outcomes = [result.outcome for result in reference.run([void_first.encode(),
+                                                            zero_second.encode()])]
+    assert outcomes == ["void first", "zero"]
+    assert reference.merge.state[0] == model.MergeBuffer.IDLE
+
+    zero_first = model.Job(kind=model.KIND_DETECTION, first_re=12, first_prb=0, prb_count=0,
+                           job_id=3, occasion=model.FIRST, half=1)
+    reference.run_job(2, zero_first.encode())
+    assert reference.merge.state[1] == model.MergeBuffer.DISCARD
+    reference.run_job(3, dataclasses.replace(zero_second, first_re=12, half=1, job_id=4).encode())
+    assert reference.merge.state[1] == model.MergeBuffer.IDLE
+    assert reference.status() == 2
 
 
 def test_llr_word_layout():

@@ -46,6 +46,7 @@ module ljd_job_ingress
   logic [1:0]      open_first;
   logic [1:0][3:0] open_count;
   logic            late;
+  logic            zero_prb;
   logic            release_only;
   logic            void_entry;
   logic            normal;
@@ -97,12 +98,14 @@ module ljd_job_ingress
   assign late = 1'((first_re - release_pointer) >> (SEQ_WIDTH - 1));
 
   // A first or second failing only the range, count or late check keeps its
-  // place in the pairing of its half as a void entry
+  // place in the pairing of its half as a void entry. So does a passing one
+  // with no PRBs, so that the merge unit sees every member of a pair.
+  assign zero_prb     = prb_count == 4'd0;
   assign paired       = merge_member && !field_bad && !pairing_bad;
-  assign void_entry   = paired && (range_bad || count_bad || late);
+  assign void_entry   = paired && (range_bad || count_bad || late || zero_prb);
   assign rejected     = field_bad || pairing_bad || range_bad || count_bad || late;
-  assign release_only = !rejected && prb_count == 4'd0;
-  assign normal       = !rejected && prb_count != 4'd0;
+  assign release_only = !rejected && zero_prb;
+  assign normal       = !rejected && !zero_prb;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
