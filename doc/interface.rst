@@ -162,14 +162,12 @@ although only those that become void entries (specification, section 7.4)
 take one. Each accepted job is counted in ``JOB_COUNT`` and checked as the
 specification describes in section 3.
 
-Whether a job is late depends on the release pointer, which moves with the
-slices' progress. The outcome is fixed in two cases. A job whose ``first_re``
-is at or after that of the newest job that passed the checks, and less than
-``2^17 - 1024`` ahead of the next RE to be accepted, is never late. A job is
-always late once more than 1,024, and fewer than 2^17, REs from its
-``first_re`` on have been accepted, because the buffer never holds more than
-1,024. Between the two the
-outcome depends on timing and either is correct.
+A job whose ``first_re`` is behind that of the newest job that passed the
+checks is always late. A job at or after it is never late while it is less
+than ``2^17 - 1024`` ahead of the next RE to be accepted. Further ahead the
+outcome depends on the release pointer, which moves with the slices'
+progress, and either is correct. A job that is not late always gets the LLRs
+of its own REs.
 
 4.3 LLR stream
 --------------

@@ -147,7 +147,9 @@ pairing     a first occasion while its half already has an unpaired         malf
             first, or a second occasion while its half has none
 count       a second occasion whose ``prb_count`` differs from that of      malformed
             the unpaired first on its half
-late        ``(first_re - release) mod 2^18 >= 2^17``                       late
+late        ``(first_re - release) mod 2^18 >= 2^17``, or                   late
+            ``(first_re - newest) mod 2^18 >= 2^17`` with ``newest`` the
+            newest-job record (section 5.3)
 ==========  ==============================================================  ==========
 
 A job that fails a check is retired at once without output and takes no table
@@ -339,9 +341,15 @@ that passed the checks, zero-PRB jobs included. A job that fails a check never
 changes it, and a core reset sets it to 0. The requested release point is
 the smallest of the newest-job record, the ``first_re`` of the oldest entry
 that no sequencer has taken yet, and the next RE of every loading sequencer.
-Jobs arrive in order of ``first_re`` (section 3), so the oldest waiting entry
-holds the smallest ``first_re`` of the waiting entries. A fully loaded job or a
-void entry needs no REs. The candidates are compared as offsets in a window of
+A job behind the newest-job record fails the late check (section 3). The job
+ingress keeps its own copy of the record for the check, updated one cycle
+before the dispatcher's, so that it already holds the job accepted just
+before. Table entries therefore hold ``first_re`` in age order, and the oldest
+waiting entry holds the smallest ``first_re`` of the waiting entries. A job
+that passes the check lies at or above every requested point still in the
+pipeline, and the record holds the point for it until it has an entry, so the
+release pointer never passes one of its REs. A fully loaded job or a void
+entry needs no REs. The candidates are compared as offsets in a window of
 2,048 above ``release``. A candidate further ahead lies beyond ``write`` and
 cannot hold the pointer. Because the point never passes the newest job's
 ``first_re``, a job sent in order is never late, and the stream stops 1,024

@@ -34,10 +34,8 @@ SECOND            = 2
 BAD_OCCASION      = 3
 OCCASIONS         = ("single", "first", "second", "malformed")
 
-# Lateness is decided against the newest accepted first RE, not the live
-# release pointer, so a job closer than this behind it is refused as
-# timing-dependent.
-LATE_MARGIN       = 1 << 15
+# A job further ahead of the newest one may be late against the live release
+# pointer, which the model does not follow, so it is refused
 AHEAD_LIMIT       = 1 << 16
 
 
@@ -454,10 +452,6 @@ class Reference:
             if ahead >= AHEAD_LIMIT:
                 raise ModelError(f"{job.describe()} is {ahead} REs ahead of the newest job")
             return False
-        behind = SEQ_MODULUS - ahead
-        if behind < LATE_MARGIN:
-            raise ModelError(f"{job.describe()} is {behind} REs behind the newest job, "
-                             "so its lateness depends on timing")
         return True
 
     def run_job(self, index, word):

@@ -141,6 +141,17 @@ def test_zero_prb_occasions():
     assert reference.status() == 2
 
 
+def test_late_behind_newest():
+    reference = model.Reference([])
+    zero = model.Job(kind=model.KIND_DETECTION, first_re=800, first_prb=0, prb_count=0, job_id=1)
+    behind = dataclasses.replace(zero, first_re=799, prb_count=1, job_id=2)
+    level = dataclasses.replace(zero, job_id=3)
+    outcomes = [result.outcome for result in reference.run([zero.encode(), behind.encode(),
+                                                            level.encode()])]
+    assert outcomes == ["zero", "late", "zero"]
+    assert reference.status() == 1
+
+
 def test_llr_word_layout():
     fields = [0] * 16
     fields[8 * 1 + 7] = -1

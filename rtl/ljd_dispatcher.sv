@@ -724,4 +724,15 @@ module ljd_dispatcher
     end
   end
 
+  // The release pointer never passes the first RE of an entry not yet loaded
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      for (int i = 0; i < N; i++) begin
+        if (unloaded[i]) begin
+          assert (!1'((entry_first_re[i] - release_pointer) >> (SEQ_WIDTH - 1)));
+        end
+      end
+    end
+  end
+
 endmodule

@@ -46,6 +46,8 @@ module ljd_job_ingress
   logic [1:0]      open_first;
   logic [1:0][3:0] open_count;
   logic            late;
+  logic            behind_newest;
+  logic [17:0]     newest_first_re;
   logic            zero_prb;
   logic            release_only;
   logic            void_entry;
@@ -94,8 +96,11 @@ module ljd_job_ingress
   assign pairing_bad  = merge_member && (occasion == OCC_FIRST) == open_first[half];
   assign count_bad    = merge_member && occasion == OCC_SECOND && open_first[half] && prb_count != open_count[half];
 
-  // Behind the release pointer, compared modulo 2^18
-  assign late = 1'((first_re - release_pointer) >> (SEQ_WIDTH - 1));
+  // Behind the release pointer or the newest passed job, modulo 2^18. A job
+  // behind the newest one is refused, so table entries stay in order of
+  // first_re and the requested release point can never pass a waiting job.
+  assign behind_newest = 1'((first_re - newest_first_re) >> (SEQ_WIDTH - 1));
+  assign late          = 1'((first_re - release_pointer) >> (SEQ_WIDTH - 1)) || behind_newest;
 
   // A first or second failing only the range, count or late check keeps its
   // place in the pairing of its half as a void entry. So does a passing one
@@ -130,6 +135,15 @@ module ljd_job_ingress
       new_word    <= edge_word;
       new_end_re  <= end_re;
       new_end_prb <= end_prb;
+    end
+  end
+
+  // Newest passed job, zero-PRB jobs included
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_first_re <= '0;
+    end else if (edge_valid && !rejected) begin
+      newest_first_re <= first_re;
     end
   end
 
