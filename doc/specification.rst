@@ -251,8 +251,9 @@ A slice counts as busy from its grant until the dispatcher sees the slice's
 through two registers, so it still reads high for a few cycles after a grant.
 The mark therefore relies on every job holding ``idle`` low for at least one
 cycle, which the slice does. The issue sends the job word, the table index
-and the configuration that the core holds at that moment, so a job keeps that
-configuration until it retires.
+and the ``llr_shift`` that the core holds in the grant cycle, together with
+the ``slice_enable`` that made the grant, so a job runs on one whole
+``CONTROL`` value and keeps it until it retires.
 
 The table's registers follow three rules at the edge where they change
 together. The ready register drops the entry granted in the same cycle, so one

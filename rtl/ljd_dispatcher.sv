@@ -134,9 +134,11 @@ module ljd_dispatcher
   logic [3:0]             pick_index;
   logic [3:0]             engine_index;
   logic [63:0]            issue_word;
+  logic [3:0]             issue_shift;
   logic [SLICE_COUNT-1:0] repeat_slice;
   logic [3:0]             repeat_index;
   logic [63:0]            repeat_word;
+  logic [3:0]             repeat_shift;
 
   // Slices
   slice_state_t [SLICE_COUNT-1:0] slice_state;
@@ -407,9 +409,12 @@ module ljd_dispatcher
     end
   end
 
+  // The shift is taken with the slice_mask that made the grant, so a job
+  // never mixes two CONTROL values
   always_ff @(posedge clk) begin
     if (pick_any) begin
       issue_index <= pick_index;
+      issue_shift <= llr_shift;
     end
   end
 
@@ -430,10 +435,11 @@ module ljd_dispatcher
     if (issue_slice != '0) begin
       repeat_word  <= issue_word;
       repeat_index <= issue_index;
+      repeat_shift <= issue_shift;
     end
   end
 
-  // Job registers beside the slice pins, with the configuration of the moment
+  // Job registers beside the slice pins, with the configuration of the grant
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : job_pins
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -447,7 +453,7 @@ module ljd_dispatcher
       if (repeat_slice[s]) begin
         slice_job_word[s]   <= repeat_word;
         slice_job_index[s]  <= repeat_index;
-        slice_job_config[s] <= {4'd0, llr_shift};
+        slice_job_config[s] <= {4'd0, repeat_shift};
       end
     end
   end
