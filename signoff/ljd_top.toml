@@ -10,3 +10,19 @@ lef    = "build/ljd_slice/ljd_slice.lef"
 gds    = "build/ljd_slice/final.gds"
 lib    = { slow = "build/ljd_slice/ljd_slice_ss.lib", typical = "build/ljd_slice/ljd_slice_tt.lib", fast = "build/ljd_slice/ljd_slice_ff.lib" }
 report = "build/signoff/ljd_slice/report.json"
+
+# ----------------------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------------------
+# The design's bench holds its twelve runs, so these runs stand here, where
+# coverage and mutants run them. ljd_crossing_tb reads held crossing data
+# inside the design, which only the RTL keeps.
+[[extra_bench]]
+top      = "ljd_tb"
+files    = ["tb/ljd_tb.sv"]
+plusargs = ["+test=void_pair", "+test=late_window", "+test=control_switch"]
+
+[[extra_bench]]
+top      = "ljd_crossing_tb"
+files    = ["tb/ljd_tb.sv", "tb/ljd_crossing_tb.sv"]
+plusargs = ["+test=crossing_reset"]

@@ -54,6 +54,7 @@ module ljd_tb;
   localparam int LAST_WORD_STALL  = 500;
   localparam int STREAM_SETTLE    = 200;
   localparam int GATE_SETTLE      = 1000;
+  localparam int OUTCOME_WAIT     = 4000;
   localparam real POOL_RATE      = 0.5;
 
   // Shift mode, in scan_clk cycles
@@ -85,6 +86,9 @@ module ljd_tb;
   localparam logic [31:0]  STATUS_LATE         = 32'h0000_0001;
   localparam logic [31:0]  STATUS_MALFORMED    = 32'h0000_0002;
   localparam logic [31:0]  READ_FILL           = 32'hA5C3_5A3C;
+  localparam logic [31:0]  CONTROL_NO_SLICE    = 32'h0000_0006;
+  localparam logic [31:0]  CONTROL_OLD         = 32'h0000_0104;
+  localparam logic [31:0]  CONTROL_NEW         = 32'h0000_020A;
 
   // ==========================================================================
   // Ports and clocks
@@ -398,6 +402,10 @@ module ljd_tb;
   longint      blocked_cycles = 0;
   int          oldest_open    = 0;
 
+  // Words of one tid whose outcome the run judges itself
+  int          capture_tid    = -1;
+  logic [96:0] captured [$];
+
   function automatic void begin_pass();
     pass_number++;
     for (int t = 0; t < 256; t++) begin
@@ -636,7 +644,10 @@ module ljd_tb;
   // in the power-on reset, where the port has never been out of reset
   always @(posedge clk) begin : llr_sink
     if ((rst_n || (core_started && reset_edges < 2)) && m_llr_tvalid && m_llr_tready) begin
-      check_word(m_llr_tid, m_llr_tlast, m_llr_tdata);
+      if (capture_tid >= 0 && m_llr_tid == 8'(capture_tid))
+        captured.push_back({m_llr_tlast, m_llr_tdata});
+      else
+        check_word(m_llr_tid, m_llr_tlast, m_llr_tdata);
       if (first_word_cycle < 0) begin
         first_word_cycle = cycle;
         first_word_ns    = $realtime;
@@ -819,6 +830,8 @@ module ljd_tb;
   logic [7:0] ring_receive [$];
   longint     ring_entered [$];
   longint     ring_edge = 0;
+  int         ring_taken       = 0;
+  longint     ring_taken_cycle = 0;
 
   always @(posedge ring_clk)
     ring_edge <= ring_edge + 1;
@@ -827,6 +840,8 @@ module ljd_tb;
     if (ring_in_valid && ring_in_ready) begin
       void'(ring_send.pop_front());
       ring_entered.push_back(ring_edge);
+      ring_taken++;
+      ring_taken_cycle = cycle;
     end
     if (ring_send.size() > 0) begin
       ring_in_data  <= ring_send[0];
@@ -1738,11 +1753,399 @@ module ljd_tb;
   endtask
 
   // ==========================================================================
+  // Zero-PRB pairs, late window and reset races
+  // ==========================================================================
+
+  // Zero-PRB pairs after a void first on each half, then pairs with output
+  task automatic run_void_pair();
+    int zero_pairs;
+    zero_pairs = 0;
+    for (int j = 0; j < case_jobs; j++)
+      if (is_pair_member(job_vector[j]) && prb_count_of(job_vector[j]) == 0 && occasion_of(job_vector[j]) == OCC_SECOND)
+        zero_pairs++;
+    require(zero_pairs >= 2, "has fewer than two zero-PRB second occasions");
+
+    begin_pass();
+    run_case("void_pair");
+  endtask
+
+  // Case words of one tid at the current llr_shift
+  function automatic void words_of(logic [7:0] tid, ref logic [96:0] words [$]);
+    words.delete();
+    for (int w = 0; w < word_total; w++) begin
+      logic [107:0] entry;
+      case (current_shift)
+        LOW_SHIFT:  entry = low_vector[w];
+        HIGH_SHIFT: entry = high_vector[w];
+        default:    entry = word_vector[w];
+      endcase
+      if (entry[103:96] == tid)
+        words.push_back({entry[104], entry[95:0]});
+    end
+  endfunction
+
+  function automatic bit same_words(logic [96:0] one [$], logic [96:0] other [$]);
+    if (one.size() != other.size())
+      return 1'b0;
+    foreach (one[w])
+      if (one[w] != other[w])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int differing_words(logic [96:0] expected [$]);
+    int count;
+    count = 0;
+    foreach (captured[w])
+      if (w >= expected.size() || captured[w] != expected[w])
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_captured(int words);
+    int waited;
+    waited = 0;
+    while (captured.size() < words && waited < OUTCOME_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_stream_stop(string what);
+    int last;
+    int still;
+    int waited;
+    last   = -1;
+    still  = 0;
+    waited = 0;
+    while (still < STREAM_SETTLE && waited < STALL_LIMIT) begin
+      @(posedge clk);
+      still = re_accepted == last ? still + 1 : 0;
+      last  = re_accepted;
+      waited++;
+    end
+    if (still < STREAM_SETTLE)
+      fail($sformatf("%s: the stream still moves at RE %0d", what, re_accepted));
+  endtask
+
+  // Case jobs, kept while a pass rewrites job_vector
+  logic [63:0] case_word [JOB_CAPACITY];
+
+  function automatic void set_pass_jobs(int picks [$]);
+    foreach (picks[i])
+      job_vector[i] = case_word[picks[i]];
+    job_total = picks.size();
+  endfunction
+
+  // A job behind the newest job, of either outcome. The bench sends it
+  // whatever its lateness and counts it as irregular.
+  function automatic void send_behind(int job);
+    job_late[job] = 1'b0;
+    job_gate[job] = 0;
+    irregular_jobs++;
+    capture_tid = int'(tid_of(job_vector[job]));
+    captured.delete();
+    job_limit = job + 1;
+  endfunction
+
+  // Flagged late with no output, or the LLRs of its own REs
+  int behind_late    = 0;
+  int behind_on_time = 0;
+
+  task automatic judge_behind(int job, string what);
+    logic [31:0] status;
+    logic [96:0] expected [$];
+    int          waited;
+    waited = 0;
+    while ((job_next <= job || expected_outstanding > 0) && waited < OUTCOME_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (job_next <= job)
+      fail($sformatf("%s: J was not accepted", what));
+    repeat (RING_SETTLE) @(posedge ring_clk);
+    ring_read(NODE_TOP, REG_STATUS, status);
+    words_of(tid_of(job_vector[job]), expected);
+    if (status[0]) begin
+      behind_late++;
+      repeat (LAST_WORD_STALL) @(posedge clk);
+      if (captured.size() > 0)
+        fail($sformatf("%s: J at first_re %0d was flagged late and sent %0d words", what,
+                       first_re_of(job_vector[job]), captured.size()));
+      ring_write(NODE_TOP, REG_STATUS, STATUS_LATE);
+    end else begin
+      behind_on_time++;
+      wait_captured(expected.size());
+      if (captured.size() != expected.size())
+        fail($sformatf("%s: J at first_re %0d was not flagged late and sent %0d of its %0d words", what,
+                       first_re_of(job_vector[job]), captured.size(), expected.size()));
+      else if (differing_words(expected) > 0)
+        fail($sformatf("%s: J at first_re %0d was not flagged late and sent %0d words, %0d of them not the LLRs of its own REs",
+                       what, first_re_of(job_vector[job]), captured.size(), differing_words(expected)));
+    end
+    capture_tid = -1;
+  endtask
+
+  // Jobs behind the newest job, with the release pointer moving. Case 1
+  // sends J just inside the last 1,024 REs accepted while E loads and the
+  // release pointer rises through E's REs. Case 2 sends J behind a waiting
+  // job E, then K, with the stream stopped at the release pointer, and then
+  // without K while the stream waits 1,024 REs on.
+  localparam int LATE_ESTIMATE_A  = 0;
+  localparam int LATE_ESTIMATE_B  = 1;
+  localparam int LATE_LONG_JOB    = 2;
+  localparam int LATE_FAR_ZERO    = 3;
+  localparam int LATE_NEAR_ZERO   = 4;
+  localparam int LATE_WAITING_JOB = 5;
+  localparam int LATE_NEXT_JOB    = 6;
+  localparam int LATE_CANDIDATE   = 7;
+  localparam int LATE_OFFSETS     = 6;
+  localparam int LATE_PHASES      = 4;
+  localparam int LATE_PHASE_STEP  = 36;
+  localparam int BEHIND_WAIT      = 2000;
+
+  task automatic late_setup(int picks [$], int stream_end, int ready_jobs);
+    set_pass_jobs(picks);
+    restart_case(16, 0);
+    re_limit = stream_end;
+    job_limit = 2;
+    repeat (ESTIMATE_WAIT) @(posedge clk);
+    job_limit = ready_jobs;
+  endtask
+
+  function automatic int candidate_at(int first_re);
+    int index;
+    index = LATE_CANDIDATE + first_re - first_re_of(case_word[LATE_CANDIDATE]);
+    if (index < LATE_CANDIDATE || index >= case_jobs) begin
+      fail($sformatf("case %s has no candidate J at first_re %0d", case_name, first_re));
+      return LATE_CANDIDATE;
+    end
+    return index;
+  endfunction
+
+  task automatic run_late_window();
+    int    stopped;
+    int    offset;
+    int    positions [3];
+    string what;
+    require(case_jobs > LATE_CANDIDATE + 100, "lacks the candidate J jobs");
+    for (int j = 0; j < case_jobs; j++)
+      case_word[j] = job_vector[j];
+    positions[0] = first_re_of(case_word[LATE_CANDIDATE]) + 9;
+    positions[1] = (first_re_of(case_word[LATE_CANDIDATE]) + first_re_of(case_word[case_jobs - 1])) / 2;
+    positions[2] = first_re_of(case_word[case_jobs - 1]) - 9;
+    power_on();
+
+    // Case 1, E loading with the stream full
+    for (int trial = 0; trial < LATE_OFFSETS * LATE_PHASES; trial++) begin
+      late_setup('{LATE_ESTIMATE_A, LATE_ESTIMATE_B, LATE_LONG_JOB, LATE_FAR_ZERO, LATE_CANDIDATE}, re_total, 2);
+      expect_jobs(LATE_LONG_JOB, LATE_LONG_JOB);
+      write_control(CONTROL_NO_SLICE);
+      job_limit = 4;
+      wait_stream_stop("late window case 1");
+      stopped = re_accepted;
+      fork
+        ring_write(NODE_TOP, REG_CONTROL, CONTROL_RESET_VALUE);
+        begin
+          while (re_accepted == stopped)
+            @(posedge clk);
+          repeat ((trial / LATE_OFFSETS) * LATE_PHASE_STEP) @(posedge clk);
+          offset = 1 + trial % LATE_OFFSETS;
+          job_vector[4] = case_word[candidate_at(re_accepted - BUFFER_RES + offset)];
+          send_behind(4);
+          while (job_next < 5)
+            @(posedge clk);
+          what = $sformatf("late window case 1, next - 1024 + %0d at the send, + %0d at the handshake", offset,
+                           first_re_of(job_vector[4]) - (re_accepted - BUFFER_RES));
+        end
+      join
+      judge_behind(4, what);
+    end
+
+    // Case 2, J behind a waiting job E, then K
+    foreach (positions[p]) begin
+      late_setup('{LATE_ESTIMATE_A, LATE_ESTIMATE_B, LATE_NEAR_ZERO, LATE_WAITING_JOB,
+                   candidate_at(positions[p]), LATE_NEXT_JOB}, first_re_of(case_word[LATE_NEAR_ZERO]), 3);
+      write_control(CONTROL_NO_SLICE);
+      expect_jobs(3, 3);
+      expect_jobs(5, 5);
+      send_behind(4);
+      job_limit = 6;
+      repeat (BEHIND_WAIT) @(posedge clk);
+      re_limit = re_total;
+      wait_stream_stop("late window case 2");
+      write_control(CONTROL_RESET_VALUE);
+      judge_behind(4, "late window case 2, J between a waiting job and K");
+    end
+
+    // Case 2 without K, stream waiting
+    foreach (positions[p]) begin
+      late_setup('{LATE_ESTIMATE_A, LATE_ESTIMATE_B, LATE_NEAR_ZERO, LATE_WAITING_JOB,
+                   candidate_at(positions[p])}, re_total, 3);
+      write_control(CONTROL_NO_SLICE);
+      wait_stream_stop("late window case 2 without K");
+      expect_jobs(3, 3);
+      job_limit = 4;
+      send_behind(4);
+      wait_stream_stop("late window case 2 without K, after E and J");
+      write_control(CONTROL_RESET_VALUE);
+      judge_behind(4, "late window case 2, J behind a waiting job while the stream waits");
+    end
+    $display("late_window: %0d J flagged late, %0d not", behind_late, behind_on_time);
+  endtask
+
+  // CONTROL write racing a job's grant. The job must run on the slice and
+  // with the llr_shift of one CONTROL value.
+  localparam int SWITCH_FIRST_DELAY = 14;
+  localparam int SWITCH_LAST_DELAY  = 40;
+
+  task automatic run_control_switch();
+    int          detection;
+    int          job;
+    int          delay;
+    longint      written;
+    int          done_before [2];
+    int          done_after  [2];
+    logic [31:0] value;
+    logic [96:0] old_words [$];
+    logic [96:0] new_words [$];
+    bit          old_fit;
+    bit          new_fit;
+    detection = -1;
+    for (int j = 0; j < case_jobs; j++)
+      if (is_detection(job_vector[j]) && occasion_of(job_vector[j]) == OCC_SINGLE && runs_on_slice(j))
+        detection = j;
+    require(detection > 0 && low_loaded && high_loaded, "lacks a single job and llr_shift4.hex and llr_shift10.hex");
+    if (detection <= 0)
+      return;
+    current_shift = LOW_SHIFT;
+    words_of(tid_of(job_vector[detection]), old_words);
+    current_shift = HIGH_SHIFT;
+    words_of(tid_of(job_vector[detection]), new_words);
+    current_shift = DEFAULT_SHIFT;
+    require(old_words.size() > 0 && !same_words(old_words, new_words), "has no words that tell llr_shift 4 from 10");
+
+    // Estimates and the stream first. The run sends the single job again for
+    // each delay.
+    job_total = detection;
+    begin_pass();
+    power_on();
+    start_traffic(0);
+    job_limit = detection;
+    for (int j = 0; j < detection; j++)
+      if (makes_words(j))
+        expect_jobs(j, j);
+    wait_res(re_total, "control_switch REs");
+    wait_done(detection, "control_switch jobs before the switch");
+    repeat (ESTIMATE_WAIT) @(posedge clk);
+
+    for (delay = SWITCH_FIRST_DELAY; delay <= SWITCH_LAST_DELAY; delay++) begin
+      write_control(CONTROL_OLD);
+      repeat (RING_SETTLE) @(posedge ring_clk);
+      for (int s = 0; s < 2; s++) begin
+        ring_read(3'(s + 1), REG_JOBS_DONE, value);
+        done_before[s] = int'(value);
+      end
+
+      append_job(job_vector[detection]);
+      job = job_total - 1;
+      capture_tid = int'(tid_of(job_vector[job]));
+      captured.delete();
+      fork
+        ring_write(NODE_TOP, REG_CONTROL, CONTROL_NEW);
+        begin
+          int taken;
+          taken = ring_taken + 5;
+          while (ring_taken < taken)
+            @(posedge clk);
+          written = ring_taken_cycle;
+          while (cycle < written + delay)
+            @(posedge clk);
+          job_limit = job_total;
+        end
+      join
+      wait_captured(old_words.size());
+
+      repeat (RING_SETTLE) @(posedge ring_clk);
+      for (int s = 0; s < 2; s++) begin
+        ring_read(3'(s + 1), REG_JOBS_DONE, value);
+        done_after[s] = int'(value);
+      end
+      old_fit = done_after[0] == done_before[0] + 1 && done_after[1] == done_before[1] && same_words(captured, old_words);
+      new_fit = done_after[1] == done_before[1] + 1 && done_after[0] == done_before[0] && same_words(captured, new_words);
+      if (!old_fit && !new_fit)
+        fail($sformatf("control_switch: job accepted %0d core cycles after the fifth byte of a CONTROL write ran %0d times on slice 0 and %0d times on slice 1 with %s",
+                       job_accept_cycle[job] - written, done_after[0] - done_before[0], done_after[1] - done_before[1],
+                       same_words(captured, old_words) ? "the words of llr_shift 4"
+                       : same_words(captured, new_words) ? "the words of llr_shift 10"
+                       : $sformatf("%0d words that fit neither llr_shift", captured.size())));
+      capture_tid = -1;
+    end
+  endtask
+
+  // Core and ring resets at many phases around crossing handshakes. Only the
+  // held data of the crossings shows the fault, so ljd_crossing_tb judges
+  // this run. A core reset lands in mid-traffic while the status of busy
+  // slices crosses. A ring reset lands while the core is about to take a
+  // CONTROL set that waited for the end of a core reset.
+  localparam int  CROSSING_RESETS = 30;
+  localparam int  RELEASE_STEPS   = 80;
+  localparam real RELEASE_STEP_NS = 0.25;
+
+  task automatic run_crossing_reset();
+    int half;
+    begin_pass();
+    run_case("crossing_reset after power-on");
+    require(word_total >= 8, "has too few LLR words to cut in half");
+
+    // Core resets in mid-traffic
+    for (int i = 0; i < CROSSING_RESETS; i++) begin
+      restart_case(16, case_jobs);
+      expect_jobs(0, case_jobs - 1);
+      half = expected_outstanding * (1 + i % 3) / 4;
+      while (expected_outstanding > half)
+        @(posedge clk);
+      repeat (i % 5) @(posedge ring_clk);
+      repeat ($urandom_range(12)) @(posedge clk);
+    end
+    restart_case(16, case_jobs);
+    expect_jobs(0, case_jobs - 1);
+    wait_done(case_jobs, "crossing_reset after core resets");
+
+    // Ring resets while the core takes a CONTROL set that waited for the end
+    // of a core reset, released at steps across two ring cycles
+    for (int i = 0; i < RELEASE_STEPS; i++) begin
+      ring_write(NODE_TOP, REG_CONTROL, i % 2 ? 32'h0000_0F04 : 32'h0000_0F0A);
+      repeat (RING_SETTLE) @(posedge ring_clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (2) @(negedge clk);
+      begin_pass();
+      re_limit  = 0;
+      job_limit = 0;
+      repeat (RING_SETTLE / 2) @(posedge ring_clk);
+      fork
+        begin
+          #(i * RELEASE_STEP_NS);
+          rst_n = 1'b1;
+        end
+        ring_reset(4);
+      join
+      repeat (RING_SETTLE) @(posedge ring_clk);
+    end
+    current_shift = DEFAULT_SHIFT;
+    restart_case(16, case_jobs);
+    expect_jobs(0, case_jobs - 1);
+    wait_done(case_jobs, "crossing_reset after ring resets");
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   function automatic string default_case(string test);
     case (test)
-      "workload", "long_job", "occasions", "bursts", "slot_ahead", "malformed": return test;
+      "workload", "long_job", "occasions", "bursts", "slot_ahead", "malformed",
+      "void_pair", "late_window": return test;
       "backpressure": return "occasions";
       "random":       return "bursts";
       default:        return "small";
@@ -1773,6 +2176,10 @@ module ljd_tb;
       "slice_enable": run_slice_enable();
       "dependency":   run_dependency();
       "shift_load":   run_shift_load();
+      "void_pair":      run_void_pair();
+      "late_window":    run_late_window();
+      "control_switch": run_control_switch();
+      "crossing_reset": run_crossing_reset();
       default:        fail({"unknown run ", test_name});
     endcase
 
