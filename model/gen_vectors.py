@@ -737,6 +737,38 @@ SCENARIOS = {
 
 
 # ----------------------------------------------------------------------------
+# Committed cases
+# ----------------------------------------------------------------------------
+# The files of one case against the reference, run as its scenario runs it,
+# so that host-side jobs and separate passes are judged like the rest
+def check_case(folder):
+    folder = pathlib.Path(folder)
+    builder = SCENARIOS[folder.name]()
+    re_words = [value & ((1 << 96) - 1) for value in model.read_hex(folder / "re.hex")]
+    job_words = model.read_hex(folder / "jobs.hex")
+    errors = []
+    if job_words != [entry.job.encode() for entry in builder.entries]:
+        errors.append("jobs differ from the scenario's")
+    else:
+        results, status = builder.reference_results(re_words, job_words)
+        words = model.output_words(results)
+        if words != model.read_hex(folder / "llr.hex"):
+            errors.append("LLR words differ from the reference's")
+        if model.read_hex(folder / "counts.hex") != [len(re_words), len(job_words), len(words)]:
+            errors.append("counts differ from the reference's")
+        if model.read_hex(folder / "status.hex") != [status]:
+            errors.append("status differs from the reference's")
+        for path in sorted(folder.glob("llr_shift*.hex")):
+            shifted, _ = builder.reference_results(re_words, job_words,
+                                                   int(path.stem.removeprefix("llr_shift")))
+            if model.output_words(shifted) != model.read_hex(path):
+                errors.append(f"{path.name} differs from the reference's")
+    for error in errors:
+        print(f"{folder.name}: {error}")
+    return not errors
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 def main():

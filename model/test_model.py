@@ -136,7 +136,7 @@ def test_cases_match_model():
     folders = sorted(path.parent for path in gen_vectors.CASES.glob("*/jobs.hex"))
     assert [folder.name for folder in folders] == sorted(gen_vectors.SCENARIOS)
     for folder in folders:
-        assert model.check_case(folder), folder.name
+        assert gen_vectors.check_case(folder), folder.name
 
     small = gen_vectors.CASES / "small"
     assert model.read_hex(small / "llr_shift4.hex") != model.read_hex(small / "llr.hex")
