@@ -18,3 +18,6 @@ workload = "test=workload"
 from_ns  = "busy_start_ns"
 to_ns    = "busy_end_ns"
 corner   = "SS"
+
+# ljd_top.toml  Sign-off configuration of the top level
+# =====================================================================
