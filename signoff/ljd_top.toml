@@ -19,5 +19,18 @@ from_ns  = "busy_start_ns"
 to_ns    = "busy_end_ns"
 corner   = "SS"
 
-# ljd_top.toml  Sign-off configuration of the top level
-# =====================================================================
+# ----------------------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------------------
+# The design's bench holds its twelve runs, so these runs stand here, where
+# coverage and mutants run them. ljd_crossing_tb reads held crossing data
+# inside the design, which only the RTL keeps.
+[[extra_bench]]
+top      = "ljd_tb"
+files    = ["tb/ljd_tb.sv"]
+plusargs = ["+test=void_pair", "+test=late_window", "+test=control_switch"]
+
+[[extra_bench]]
+top      = "ljd_crossing_tb"
+files    = ["tb/ljd_tb.sv", "tb/ljd_crossing_tb.sv"]
+plusargs = ["+test=crossing_reset"]
