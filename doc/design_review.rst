@@ -454,3 +454,42 @@ which runs pass and which have not been run yet.
 |                          | register than sign-off as the port budget's      |            |                                            |                                |
 |                          | reference.                                       |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V41 Zero-PRB second      | A zero-PRB first void by the range or late check | high       | Commit 76f5fbe enters a passing zero-PRB   | void_pair run: fails at        |
+| after a void first       | marks its half, and a passing zero-PRB second on |            | first or second as a void entry, so the    | e013a48 (tid 6 words of tid    |
+|                          | the half became release-only and never reached   |            | merge unit sees every member of a pair and | 3), passes at 8877036.         |
+|                          | the merge unit, so the mark stayed. The next     |            | a void first's mark is cleared by its      |                                |
+|                          | second on the half was taken as the void first's |            | second.                                    |                                |
+|                          | discarded second, and every later second         |            |                                            |                                |
+|                          | combined with the first of the pair before it.   |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V42 Job accepted behind  | The late check compared first_re with the        | high       | Commit 141d1c9 flags as late every job     | late_window run: fails at      |
+| the newest job           | release pointer, which follows the table five    |            | whose first_re is behind the newest passed | e013a48 (J sends 12 words of   |
+|                          | registered stages late, and the requested        |            | job, which the interface allows. Table     | other REs), passes at 8877036. |
+|                          | release point held a job behind an older waiting |            | entries then stay in order of first_re,    |                                |
+|                          | entry only through the newest-job record. A job  |            | and an RTL assertion checks that the       |                                |
+|                          | behind the newest one within 1,024 REs could     |            | release pointer never passes an entry not  |                                |
+|                          | pass the check and then send the LLRs of REs     |            | yet loaded.                                |                                |
+|                          | 1,024 further on, with no flag.                  |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V43 CONTROL mix at a     | The dispatcher granted a job with the slice_mask | medium     | Commit a652cd7 carries the llr_shift of    | control_switch run: fails at   |
+| grant                    | of the pick cycle but loaded llr_shift into      |            | the pick cycle through the issue and       | e013a48 (slice 0 with the      |
+|                          | job_config two cycles later, so a job granted as |            | repeater registers.                        | words of the new shift),       |
+|                          | a new CONTROL value reached the core ran on the  |            |                                            | passes at 8877036.             |
+|                          | old slice with the new shift.                    |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V44 Held crossing data   | A core reset cleared the held status snapshots   | high       | Commit 5fa8f17 takes the reset off the     | crossing_reset run under       |
+| under reset              | and the request, while the ring side could be    |            | held words and starts a new snapshot only  | ljd_crossing_tb: fails at      |
+|                          | copying the held word at a ring_clk edge inside  |            | after its request has been low for 31 clk  | e013a48 (slice 1 held word     |
+|                          | the reset edge's window, and a ring reset loaded |            | cycles, longer than the two ring_clk       | changed 0.208 ns before a      |
+|                          | the held CONTROL set while the core could be     |            | periods in which the ring side still       | load), passes at 8877036.      |
+|                          | taking it. The capturing register could take a   |            | copies. The CONTROL set loads only after   |                                |
+|                          | mix of values or go metastable.                  |            | its request has been low for a ring_clk    |                                |
+|                          |                                                  |            | cycle.                                     |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V45 IR and idle power    | The functional sign-off configurations set no    | medium     | Commit 3153d84 counts the functional power | Run T29 at 8877036.            |
+| off the targets' point   | power window and no corner, so the IR drop was   |            | on the workload's busy window at SS, runs  |                                |
+|                          | judged on the whole workload run, lead-in and    |            | the shift and window configurations at SS, |                                |
+|                          | idle tail included, at the typical corner, and   |            | and makes the idle power check fail on a   |                                |
+|                          | the busy and idle windows of the idle power      |            | window run at another corner.              |                                |
+|                          | check also ran at the typical corner.            |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+

@@ -514,6 +514,27 @@ Run               Case            What it adds
                                   detection job are in, which makes the issue latency case
 ================  ==============  ===========================================================================
 
+The design's bench holds at most twelve runs, so four further runs stand in
+the top's sign-off configuration, where the coverage and mutant checks run
+them beside the twelve. They are listed in the following table.
+
+==================  ==============  ===========================================================================
+Run                 Case            What it adds
+==================  ==============  ===========================================================================
+``void_pair``       void_pair       zero-PRB seconds after void firsts on both halves, then pairs whose
+                                    combined words must be their own
+``late_window``     late_window     jobs behind the newest job within 1,024 REs, each flagged late with no
+                                    output or sending its own REs' LLRs
+``control_switch``  small           a ``CONTROL`` write racing a job's grant over a range of phases, the job's
+                                    slice and ``llr_shift`` from one value
+``crossing_reset``  small           core and ring resets at many phases around the crossing handshakes
+==================  ==============  ===========================================================================
+
+``crossing_reset`` runs under ``ljd_crossing_tb``, which wraps the testbench
+and reads the held word of each request and acknowledge crossing inside the
+design. It fails when a held word changes within one core cycle of a load by
+the side that captures it.
+
 The shift-mode power runs of both levels start the testbench with
 ``+test=shift_load``, which is not one of the twelve sign-off runs. After
 power-on it shifts by the tester rules for 3,400 shift clock pulses, with a
@@ -522,7 +543,8 @@ after the chain's shift clock rises. The first 3,000 pulses fill every chain,
 and ``FIGURE shift_start_ns`` and ``FIGURE shift_end_ns`` bound the last 400.
 The run then resets both domains and sends no job.
 
-All twelve runs pass under the sign-off bench check with a 0.943 ns clock. The
+All sixteen runs pass under the sign-off bench and coverage checks with a
+0.943 ns clock. The
 cases use PRBs 0 to 45 and 205 to 255 of the estimate store. No run wraps
 the sequence numbers at 2^18, and no case saturates ``g00``, ``g11``, ``g01``
 or ``W``. The slice's unit testbench covers the saturating channels.
