@@ -514,9 +514,11 @@ Run               Case            What it adds
                                   detection job are in, which makes the issue latency case
 ================  ==============  ===========================================================================
 
-The design's bench holds at most twelve runs, so four further runs stand in
-the top's sign-off configuration, where the coverage and mutant checks run
-them beside the twelve. They are listed in the following table.
+The design's bench holds at most twelve runs, so four further runs are kept
+apart. The top's sign-off configuration holds the first three, which the
+coverage and mutant checks run beside the twelve, and ``tb/run_crossing.sh``
+runs ``crossing_reset`` in CI and in ``make signoff``. They are listed in the
+following table.
 
 ==================  ==============  ===========================================================================
 Run                 Case            What it adds
@@ -543,8 +545,8 @@ after the chain's shift clock rises. The first 3,000 pulses fill every chain,
 and ``FIGURE shift_start_ns`` and ``FIGURE shift_end_ns`` bound the last 400.
 The run then resets both domains and sends no job.
 
-All sixteen runs pass under the sign-off bench and coverage checks with a
-0.943 ns clock. The
+All fifteen runs under sign-off pass its bench and coverage checks with a
+0.943 ns clock, and ``crossing_reset`` passes on its own. The
 cases use PRBs 0 to 45 and 205 to 255 of the estimate store. No run wraps
 the sequence numbers at 2^18, and no case saturates ``g00``, ``g11``, ``g01``
 or ``W``. The slice's unit testbench covers the saturating channels.

@@ -23,14 +23,9 @@ corner   = "SS"
 # Further bench runs
 # ----------------------------------------------------------------------------
 # The design's bench holds its twelve runs, so these runs stand here, where
-# coverage and mutants run them. ljd_crossing_tb reads held crossing data
-# inside the design, which only the RTL keeps.
+# coverage and mutants run them. The crossing_reset run reads held data inside
+# the hierarchy, which the mutants check flattens, so tb/run_crossing.sh runs it.
 [[extra_bench]]
 top      = "ljd_tb"
 files    = ["tb/ljd_tb.sv"]
 plusargs = ["+test=void_pair", "+test=late_window", "+test=control_switch"]
-
-[[extra_bench]]
-top      = "ljd_crossing_tb"
-files    = ["tb/ljd_tb.sv", "tb/ljd_crossing_tb.sv"]
-plusargs = ["+test=crossing_reset"]

@@ -25,6 +25,7 @@ top_synth=$!
 
 signoff_step slice_bench signoff/ljd_slice.toml --only lock,design,bench,coverage,mutants
 signoff_step top_bench   signoff/ljd_top.toml   --only lock,design,bench,coverage,mutants
+step crossing_bench tb/run_crossing.sh
 
 joined slice_place $slice_flow
 joined top_synth   $top_synth

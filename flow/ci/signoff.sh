@@ -67,6 +67,7 @@ for mode in func shift capture; do
   done
 done
 
+step top_crossing_bench tb/run_crossing.sh
 step top_rtl_equiv python3 flow/check/rtl_equiv.py build/ljd_top/1_synth.v
 step slice_unknown_outputs flow/check/unknown_outputs_check.sh ljd_slice build/ljd_slice/final.v
 step top_unknown_outputs   flow/check/unknown_outputs_check.sh ljd_top build/ljd_top/final.v build/ljd_slice/final.v
