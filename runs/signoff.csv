@@ -5,19 +5,19 @@ ljd_slice,bench_idle_end_ns,8841.1
 ljd_slice,bench_idle_start_ns,6955.1
 ljd_slice,bench_re_per_cycle,0.6384
 ljd_slice,bench_slice_cycles_per_re,5.6333
-ljd_slice,cell_area_um2,4770.91
+ljd_slice,cell_area_um2,4703.64
 ljd_slice,core_area_um2,10999.2
 ljd_slice,die_area_um2,11463.4
-ljd_slice,excepted_endpoints,3815
+ljd_slice,excepted_endpoints,3786
 ljd_slice,exceptions,11
-ljd_slice,hold_slack_ns,0.001392
+ljd_slice,hold_slack_ns,0.004108
 ljd_slice,max_delays_ns,0.943
 ljd_slice,period_ns,0.943
-ljd_slice,power_mw,8.86911
-ljd_slice,setup_slack_ns,0.024257
-ljd_slice,synth_cells,32711
-ljd_slice,timed_endpoints,21814
-ljd_slice,wire_length_um,173808
+ljd_slice,power_mw,11.2263
+ljd_slice,setup_slack_ns,0.007407
+ljd_slice,synth_cells,32740
+ljd_slice,timed_endpoints,21844
+ljd_slice,wire_length_um,170720
 ljd_top,bench_busy_end_ns,6671.25
 ljd_top,bench_busy_start_ns,822.767
 ljd_top,bench_idle_end_ns,8841.1
