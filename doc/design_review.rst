@@ -493,3 +493,21 @@ which runs pass and which have not been run yet.
 |                          | the busy and idle windows of the idle power      |            | window run at another corner.              |                                |
 |                          | check also ran at the typical corner.            |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V46 Symbol scale at the  | The demapper's units u assume a unit-power       | medium     | None in the RTL. The specification states  | Reference model runs with      |
+| usual DMRS power         | symbol at 4096 on x, which section 8.4 of the    |            | the scale at each DMRS amplitude. A gain   | random channels. Open.         |
+|                          | specification delivers only for a DMRS 0.51 dB   |            | on x or units scaled by the DMRS power     |                                |
+|                          | below the data. At 0 dB the symbol comes out at  |            | would remove the bias.                     |                                |
+|                          | 3,862 and with the 3 dB boost of two CDM groups  |            |                                            |                                |
+|                          | at 2,731, 94% and 67% of the assumed scale, so   |            |                                            |                                |
+|                          | the inner-bit LLRs of 16QAM and above are        |            |                                            |                                |
+|                          | biased. The reference model reproduces the three |            |                                            |                                |
+|                          | figures.                                         |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
+| V47 Slice rtl check on   | signoff's rtl check reads every output, register | medium     | None in the design. The pending row        | Run T29 and its rerun at       |
+| the crossing mend        | and macro input of the slice as different from   |            | ljd_slice:rtl holds it as a tool fault     | 03903f7, rtl checks on four    |
+|                          | the RTL once the held status word has no reset   |            | with what stands in for the check.         | variants of the crossing.      |
+|                          | and a load waits for the 31-cycle quiet count.   |            |                                            | Open.                          |
+|                          | It passes with either change alone, and an own   |            |                                            |                                |
+|                          | proof of the synthesized netlist proves the      |            |                                            |                                |
+|                          | crossing's points and idle.                      |            |                                            |                                |
++--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
