@@ -133,6 +133,12 @@ T28       ljd_top    global route      +1.2        0.0         -2.1    0        
                                                                                                     a port buffer, as T27
 T28       ljd_top    GDS, sign-off     -0.4        -0.000      -0.06   0         0      7,645 um2   ``release.rst``, probe, eco
                                                                                                     guard 12 ps, SIGNOFF OPEN
+S12       ljd_slice  GDS, sign-off     +7.4        0.0         +4.1    0         0      4,704 um2   ``release.rst``, run T29,
+                                                                                                    mended RTL, rtl tool row
+T29       ljd_top    clock tree        -128.1      -2.401      -9.0    none      none   7,510 um2   ``release.rst``, clean
+                                                                                                    checkout of ``8877036``
+T29       ljd_top    global route      +6.5        0.0         -10.9   0         none   7,677 um2   ``release.rst``, queue count
+                                                                                                    select
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top

@@ -19,6 +19,8 @@ T23    ``201abcd``  5 h 22 min    VIEWS PASS  slice SIGNOFF PASS (S10), top SIGN
                                               on a pending row with nothing left to cover
 T26    ``e6c0ef8``  5 h 9 min     VIEWS PASS  slice SIGNOFF PASS (S11), top SIGNOFF OPEN,
                                               on slack, mutants and rtl
+T29    ``8877036``  not ended     not run     slice SIGNOFF FAIL (S12) on record and the
+                                              rtl tool row, top misses setup and hold
 =====  ===========  ============  ==========  ==========================================
 
 2 Run T21
@@ -383,7 +385,137 @@ mode (+0.6 ps, against -4.4 ps in run T26), meets shift mode, and misses setup
 at SS by 13.6 ps in func and 15.0 ps in capture on ``m_llr_tready`` to
 ``queue_count[2]_reg``, against +2.6 ps in capture in run T26. The clock tree
 budget misses as before, with 139.4 ps of register skew at SS and 96.5 ps at
-FF. The hold buffer area is 3.06%. The probe is not the clean ``make signoff``
-of the issue, its shift and window configurations, the scan simulation and the
+FF. The hold buffer area is 3.06%. The probe is not a clean ``make signoff``,
+its shift and window configurations, the scan simulation and the
 RTL proof were not run on it, and run T26 stays the release run whose figures
 the README's table gives.
+
+9 Run T29
+=========
+
+Run T29 is ``make signoff`` on a clean checkout of commit ``8877036`` with
+``build/`` empty, on a new machine. The commit holds the mended RTL of both
+levels (review V41 to V44), the queue count select of the LLR merge unit
+(commit ``5421163``), an eco stage that leaves clock-net repeaters at their
+flavor (commit ``7cd8159``), and sign-off of IR drop and idle power at SS on
+the workload's busy window (commit ``3153d84``, review V45). The slice's
+layout took 38 minutes and the top's 2 h 58 min, of which the detailed route
+took 1 h 29 min over six iterations at a peak of 31.1 GB and ended with no
+violation. The shift and window configurations of the top ran by hand on the
+run's databases beside the top's ``signoff run``, since the session could not
+wait for the script to reach them.
+
+.. image:: img/ljd_top_route_t29.png
+   :width: 700
+
+The slice met timing (setup +7.4 ps at SS, hold +4.1 ps at FF) and IR drop at
+SS on the busy window (0.49% on VDD and 0.37% on VSS against 0.5%), and ended
+in SIGNOFF FAIL on two checks. The ``record`` check failed on the moved
+power (11.23 mW at SS on the busy window, recorded 8.87 mW over the whole run
+at TT) and excepted endpoints, and commit ``e04e73c`` renews the record. The
+``rtl`` check read every point of the slice as different from the RTL,
+which review V47 and the pending row ``ljd_slice:rtl`` hold as a tool fault.
+
+::
+
+    FAIL  rtl          3 of 6 items passed, 660 s
+            fail outputs: 152 of 152 outputs differ from the RTL: idle, result_kind, result_last, result_valid, ring_out_valid and 147 more
+    FAIL  record       19 of 21 items passed, 0 s
+            fail power_mw: 11.226, recorded as 8.8691 (within 0.177)
+
+The check passes on the RTL of commit ``e013a48`` with its own netlist, on a
+copy whose held status word has its reset back and on a copy without the
+quiet wait. It fails on the design's netlist from the floorplan stage on, so
+layout does not cause it. The following table lists the rtl check on the
+slice's synthesized netlist for each variant of ``ljd_status_crossing``.
+
+====================================================  ===========
+Variant of the crossing                               rtl check
+====================================================  ===========
+as in ``e013a48`` (held word reset, no quiet wait)    PASS
+held word reset, quiet wait                           PASS
+held word without reset, no quiet wait                PASS
+held word without reset, quiet wait (the design)      FAIL
+as the design, quiet counter reset written apart      FAIL
+====================================================  ===========
+
+At the top the global route ended with no overflow, setup +6.5 ps at SS and
+hold -10.9 ps at FF on route parasitics. The port round buffered
+``queue_count[0]_reg`` and ``[1]`` and left ``[2]`` unbuffered with 12.7 ps
+of setup, so the queue count select gained no setup on that register in the
+placed design, where synthesis of the whole top kept seven cells between
+``m_llr_tready`` and its D pin. The eco stage then swapped cells slower over
+two rounds and undid a third that took setup below its level.
+
+::
+
+    Round route-ports: u_llr_merge.queue_count[0]_reg/D     hold   -16.3 setup    47.9 buffers 1
+    Round route-ports: u_llr_merge.queue_count[2]_reg/D     hold    -8.6 setup    12.7 buffers 0
+    hold round 3 undone, setup now 0.5 ps
+
+    After the swaps
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    ss                0.5          0.0        -10.0        -18.1
+    ff              189.3          0.0         -8.5        -26.4
+
+On the finish stage's extraction hold misses at SS on two port paths,
+``s_re_tdata`` to ``u_re_ingress.edge_data[74]_reg`` (-10.0 ps) and ``[69]``,
+and at FF on ``u_llr_merge.eligible_ready[0]_reg`` (-8.5 ps), ``[1]`` and
+``[3]``, on ``queue_count[2]_reg`` (-4.1 ps) and on the same two
+``edge_data`` registers.
+
+The window runs at SS give 52.20 mW of standard-cell power busy and 9.33 mW
+idle, top and four slices, 17.87% against 14%, where run T26 read 9.71% at
+the typical corner. The idle top keeps its core clock tree running (2.84 mW of
+clock power) and each gated slice leaks 1.05 mW. The shift configuration at
+SS meets IR drop with 0.27% on VDD and 0.32% on VSS.
+
+The top's ``signoff run`` had not ended when the session closed this record,
+since its routing check was still running. Its timing reports and IR logs were
+read from its folder. Setup misses at SS by 6.1 ps in func and 7.5 ps in
+capture on ``m_llr_tready`` to a clock gate and to the three
+``queue_count`` registers, and hold misses at FF by 8.5 ps in func, capture
+and shift on ``u_crossbar.queue[290]_reg`` to
+``u_llr_merge.eligible_ready[0]_reg`` (three endpoints), by 6.2 ps on
+``scan_out[2]`` in shift mode, and at SS by 0.1 ps on ``s_re_tdata[74]`` in
+capture. The eco stage had slowed the crossbar queue registers that start the
+``eligible_ready`` paths, and undid its third round when setup fell below
+its level. IR drop at SS on the busy window reads 1.51% on VDD and 1.78% on
+VSS against 1.9%.
+
+::
+
+    func/SS/setup.rpt    m_llr_tready to _56747_ (clock gating check)             -0.0061
+    func/SS/setup.rpt    m_llr_tready to u_llr_merge.queue_count[0]_reg           -0.0056
+    func/FF/hold.rpt     u_crossbar.queue[290]_reg to u_llr_merge.eligible_ready[0]_reg   -0.0085
+    shift/FF/hold.rpt    u_config_crossing.symbol_number_ring[3]_reg to scan_out[2]       -0.0062
+    capture/SS/hold.rpt  s_re_tdata[74] to u_re_ingress.edge_data[74]_reg        -0.0001
+    VDD.log              Percentage drop  : 1.51 %
+    VSS.log              Percentage drop  : 1.78 %
+
+The figures of runs T26 and T29 are compared in the following table.
+
+==============================  ======================  ======================
+Figure                          T26                     T29
+==============================  ======================  ======================
+Setup, SS                       +6.3 ps                 -6.1 ps func,
+                                                        -7.5 ps capture
+Hold, FF                        -6.5 ps func,           -8.5 ps in every mode
+                                -7.4 ps capture
+IR drop, func, VDD and VSS      1.09% and 1.30%, TT,    1.51% and 1.78%, SS,
+                                whole run               busy window
+IR drop, shift, VDD and VSS     0.19% and 0.28%, TT     0.27% and 0.32%, SS
+Idle power share                9.71%, TT               17.87%, SS
+Cell area                       7,644.4 um2             7,677.4 um2 (eco
+                                                        stage's report)
+Route time and peak             1 h 18 min, 33.4 GB     1 h 29 min, 31.1 GB
+==============================  ======================  ======================
+
+Not run on run T29 in the session: the top's verdict and its routing, lvs and
+electrical results, the own checks (clock tree budget, flat timing, SLVT share,
+hold buffer area, utilization, four-state checks, scan simulation, RTL proof
+and ``crossing_reset`` on the run's checkout) and ``make views``. The slice's
+mutants check passed, with the crossing's quiet counter among the control
+survivors, and ``crossing_reset`` fails with that counter's wait removed
+(``assign quiet = 1'b1``), so that run catches it outside sign-off.
+
