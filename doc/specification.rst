@@ -1265,10 +1265,11 @@ The RE writer moves four REs every five cycles, 0.8 RE per cycle, which is above
 the 0.5 that the pool consumes.
 
 The top-level testbench measures both rates on the full design at
-``CMAC_COUNT`` 2. On the frozen RTL (section 17), sign-off's bench check
-measures 0.6384 detected RE per cycle in the workload run and 5.6333 cycles
-per RE in the long_job run, from the job's acceptance to its last word,
-dispatch and loading included.
+``CMAC_COUNT`` 2, detected REs per cycle in the workload run and cycles per
+RE in the long_job run, from the job's acceptance to its last word, dispatch
+and loading included. The figures of sign-off's bench check on the frozen RTL
+(section 17) stand, with their run, in the status table of the Eibar-LJD
+README, section 1.
 
 14.6 Cells and area
 -------------------
