@@ -25,9 +25,10 @@ DMRS_SYMBOL      = 2
 RE_BUFFER        = 1024
 SCRAMBLING_IDS   = (301, 502)
 
-# Pilot per axis, data per unit-power symbol, noise per axis
+# Pilot per axis, data per unit-power symbol, noise per axis. The DMRS stands
+# 3 dB above one data layer, as two CDM groups without data take it.
 PILOT_AMPLITUDE  = 256
-DATA_AMPLITUDE   = 384
+DATA_AMPLITUDE   = 256
 NOISE_SIGMA      = 1.5
 SAMPLE_LIMIT     = 2047
 

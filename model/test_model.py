@@ -91,10 +91,10 @@ def test_llr_signs_per_modulation():
 
 
 def test_demapper_levels():
-    assert model.demap_axis(2896, 0, 6) == [31]
-    assert model.demap_axis(-3 * 1295, 1, 6) == [-32, -21]
-    assert model.demap_axis(5 * 632, 2, 0) == [31, -32, 31]
-    assert model.demap_axis(-9 * 314, 3, 6) == [-32, -5, 14, -5]
+    assert model.demap_axis(1931, 0, 6) == [30]
+    assert model.demap_axis(-3 * 864, 1, 6) == [-32, -14]
+    assert model.demap_axis(5 * 421, 2, 0) == [31, -32, 31]
+    assert model.demap_axis(-9 * 209, 3, 6) == [-30, -4, 9, -4]
 
 
 # ----------------------------------------------------------------------------

@@ -164,19 +164,19 @@ module ljd_demapper
   always_comb begin
     case (mod_order)
       2'd1: begin
-        first_level  = 17'sd2590;
+        first_level  = 17'(UNIT_QAM16) <<< 1;
         second_level = 17'sd0;
         third_level  = 17'sd0;
       end
       2'd2: begin
-        first_level  = 17'sd2528;
-        second_level = 17'sd1264;
+        first_level  = 17'(UNIT_QAM64) <<< 2;
+        second_level = 17'(UNIT_QAM64) <<< 1;
         third_level  = 17'sd0;
       end
       2'd3: begin
-        first_level  = 17'sd2512;
-        second_level = 17'sd1256;
-        third_level  = 17'sd628;
+        first_level  = 17'(UNIT_QAM256) <<< 3;
+        second_level = 17'(UNIT_QAM256) <<< 2;
+        third_level  = 17'(UNIT_QAM256) <<< 1;
       end
       default: begin
         first_level  = 17'sd0;

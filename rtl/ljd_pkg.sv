@@ -59,10 +59,10 @@ package ljd_pkg;
   // --------------------------------------------------------------------------
   // Demapper units by modulation order
   // --------------------------------------------------------------------------
-  localparam logic [11:0] UNIT_QPSK   = 12'd2896;
-  localparam logic [11:0] UNIT_QAM16  = 12'd1295;
-  localparam logic [11:0] UNIT_QAM64  = 12'd632;
-  localparam logic [11:0] UNIT_QAM256 = 12'd314;
+  localparam logic [11:0] UNIT_QPSK   = 12'd1931;
+  localparam logic [11:0] UNIT_QAM16  = 12'd864;
+  localparam logic [11:0] UNIT_QAM64  = 12'd421;
+  localparam logic [11:0] UNIT_QAM256 = 12'd209;
 
   // --------------------------------------------------------------------------
   // Slice operation phases
