@@ -103,8 +103,6 @@ module ljd_llr_merge
   logic [QUEUE_BITS-1:0]        queue_write;
   logic [QUEUE_BITS-1:0]        queue_read;
   logic [QUEUE_BITS:0]          queue_count;
-  (* keep *) logic [QUEUE_BITS:0] count_kept;
-  (* keep *) logic [QUEUE_BITS:0] count_popped;
   logic                         queue_push;
   logic                         queue_pop;
   logic                         output_load;
@@ -420,12 +418,6 @@ module ljd_llr_merge
   assign output_load = !m_llr_tvalid || m_llr_tready;
   assign queue_pop   = output_load && queue_count != '0;
 
-  // Select the count with queue_pop last, since m_llr_tready arrives at 55%
-  // of the period. The two counts are kept as nets, which stops synthesis
-  // from merging the adder behind the select (63 ps at SS).
-  assign count_kept   = queue_count + (QUEUE_BITS + 1)'(queue_push);
-  assign count_popped = count_kept - 1'b1;
-
   assign pushed.last   = combine.last;
   assign pushed.job_id = combine.job_id;
   assign pushed.data   = combine.operation == COMBINE ? combined : combine.data;
@@ -448,7 +440,7 @@ module ljd_llr_merge
       if (queue_pop) begin
         queue_read <= queue_read == QUEUE_BITS'(OUTPUT_DEPTH - 1) ? '0 : queue_read + 1'b1;
       end
-      queue_count <= queue_pop ? count_popped : count_kept;
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_pop);
     end
   end
 
