@@ -42,19 +42,13 @@ utl::teeFileEnd
 # Swap flavors only, since the three flavors of a cell share their layout
 # but for the implant and the routed wires stay as they are. Tree cells,
 # delay chains, clock gates and the registers that end a path keep their
-# flavor. Repeaters on clock nets carry the router's names (wire, max_length)
-# and are known by the clocks at their outputs.
+# flavor.
 set flavors {R L SL}
 
 proc swap_target {inst step} {
   global flavors
   if {[regexp {^(clk|delaybuf)} [$inst getName]]} {
     return NULL
-  }
-  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-    if {[llength [get_property $pin clocks]]} {
-      return NULL
-    }
   }
   set name [[$inst getMaster] getName]
   if {[string match ICG* $name] || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavor]} {
@@ -161,12 +155,7 @@ proc undo_if_worse {swapped kind before} {
   return 1
 }
 
-# A cell goes slower only with setup to spare past one flavor step, which
-# costs about 8 ps at SS (AND2x2 from L to R, 2.88 fF, 10 ps of slew). This
-# stage's extraction read sign-off's setup at SS to 0.1 ps in run T26, where
-# a guard of 30 ps left u_llr_merge.queue_count[2]_reg 0.8 ps short of hold
-# at FF with 18.3 ps of setup.
-set swap_setup_guard 12
+set swap_setup_guard 30
 set swap_hold_guard  5
 set swap_rounds      8
 set swap_log         {}

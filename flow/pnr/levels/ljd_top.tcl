@@ -51,17 +51,12 @@ set route_slew_margin      30
 set route_hold_margin      10
 set route_port_hold_margin 30
 
-# Setup that a port path keeps past its hold buffers at this stage. Sign-off
-# read 49.6 ps of setup on m_llr_tready to u_llr_merge.queue_count[0]_reg in
-# run T24, where this stage reads 34.4 ps (probe T27), and the 15 ps kept in
-# run T26 left that path without a buffer and 6.5 ps short of hold at FF.
-set route_port_setup_keep  0
-
-# Setup cost of one port path hold buffer. The kit's SS table gives
-# BUFx2_ASAP7_75t_R 24.4 to 34.0 ps at 5 to 10 ps of input slew and 1.44 to
-# 2.88 fF, before the late derate of 5%. The general rounds keep 50 ps of
-# setup and count 25 ps a buffer.
-set route_port_setup_stage 32
+# Setup that a port path keeps past its hold buffers. The 50 ps of the other
+# rounds left m_llr_tready to u_llr_merge.queue_count[0]_reg and [1] without
+# a buffer, with about 50 ps of setup at SS and 6 to 9 ps of hold missed at
+# FF (runs T24 and T25), and setup moved by under 1 ps from the route stage
+# to sign-off in run T25.
+set route_port_setup_keep  15
 
 # ============================================================================
 # Detailed route and ECO

@@ -31,7 +31,7 @@ foreach round {route-1 route-2} {
 # setup
 estimate_parasitics -global_routing
 global_route -start_incremental
-insert_hold_buffers route-ports $route_port_hold_margin [all_inputs -no_clocks] $route_port_setup_keep $route_port_setup_stage
+insert_hold_buffers route-ports $route_port_hold_margin [all_inputs -no_clocks] $route_port_setup_keep
 global_route -end_incremental
 estimate_parasitics -global_routing
 

@@ -4,13 +4,14 @@
 
 # Each pin whose hold slack on the present parasitics is under the margin,
 # and that has setup slack to spare, gets a chain of buffers: one for each
-# 10 ps that it lacks, as long as the setup cost of each buffer, 25 ps unless
-# given, and the setup to keep, 50 ps unless given, remain. Paths may be
-# limited to those from a list of ports. Returns the number of buffers put in.
-proc insert_hold_buffers {round {margin 0} {from {}} {setup_keep 50.0} {setup_stage 25.0}} {
+# 10 ps that it lacks, as long as 25 ps of setup a buffer and the setup to
+# keep, 50 ps unless given, remain. Paths may be limited to those from a list
+# of ports. Returns the number of buffers put in.
+proc insert_hold_buffers {round {margin 0} {from {}} {setup_keep 50.0}} {
   set block       [ord::get_db_block]
   set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set hold_stage  10.0
+  set setup_stage 25.0
 
   # Pins first, since a slack query frees the path ends, and slacks before
   # any edit, since each edit would time the design again
@@ -32,9 +33,6 @@ proc insert_hold_buffers {round {margin 0} {from {}} {setup_keep 50.0} {setup_st
     set buffers [expr {min(int(ceil(($margin - $hold) / $hold_stage)), int(($setup - $setup_keep) / $setup_stage))}]
     if {$buffers > 0} {
       dict set needs $name [list [sta::sta_to_db_pin $pin] $buffers]
-    }
-    if {[llength $from]} {
-      puts [format "Round %s: %-60s hold %7.1f setup %7.1f buffers %d" $round $name $hold $setup [expr {max($buffers, 0)}]]
     }
   }
   puts [format "Round %s: %d pins under %.0f ps of hold, %d with setup slack to spare" $round [dict size $pins] $margin [dict size $needs]]
