@@ -152,6 +152,10 @@ held high, the stream moves at the writer's rate of the bank rotation
 ``s_re_tlast`` and ``s_re_tuser`` affect only the ``SYMBOL`` register, and a
 symbol may have any number of REs.
 
+The host sends the REs of a DMRS symbol 3 dB above one data layer, the boost
+of two CDM groups without data in TS 38.214. The demapper's thresholds hold at
+that power alone (specification, section 8.5).
+
 4.2 Job port
 ------------
 

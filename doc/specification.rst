@@ -607,37 +607,28 @@ table.
 =========  =====  ======
 Order      q      u
 =========  =====  ======
-QPSK       1      2896
-16QAM      2      1295
-64QAM      3      632
-256QAM     4      314
+QPSK       1      1931
+16QAM      2      864
+64QAM      3      421
+256QAM     4      209
 =========  =====  ======
 
-Each unit is 4096 times the amplitude unit of its constellation in TS 38.211
-(``1/sqrt(2)``, ``1/sqrt(10)``, ``1/sqrt(42)`` and ``1/sqrt(170)``), so the
-demapper takes a unit-power symbol at 4096 on ``x``. The estimate of section
-8.3 is ``6 sqrt(2) beta`` times the channel for a DMRS of amplitude ``beta``
-relative to one data layer. ``W`` of section 8.4 is then about ``2^24`` times
-the pseudo-inverse of the estimate, and ``x`` about ``2^15 / (6 sqrt(2) beta)``
-times the unit-power symbol. Section 8.4 therefore delivers 4096 at
-``beta = 2 sqrt(2) / 3``, a DMRS 0.51 dB below the data. The RE scaling cancels
-between the estimate and the data. It only has to keep ``g00``, ``g11``,
-``g01``, ``Wr`` and ``W`` unsaturated and ``g00`` and ``g11`` at 100 or above,
-where the floors of the shifts move the scale by under 1%. A ``noise_var``
-above zero shrinks ``x`` as MMSE detection does. The scale at three DMRS
-amplitudes is listed in the following table.
-
-========================  ===========  =================
-DMRS amplitude ``beta``   DMRS power   Unit-power symbol
-========================  ===========  =================
-``2 sqrt(2) / 3``         -0.51 dB     4,096
-1                         0 dB         3,862
-``sqrt(2)``               +3 dB        2,731
-========================  ===========  =================
-
-The design applies no gain to ``x``, so at any other DMRS amplitude the
-inner-bit LLRs of 16QAM and above are biased. Two CDM groups without data take
-the 3 dB boost of the last row.
+The pilots of section 8.3 fill every subcarrier of a DMRS symbol with two CDM
+groups and no data, so the DMRS takes the 3 dB boost of TS 38.214 and stands at
+amplitude ``beta = sqrt(2)`` relative to one data layer. The estimate of
+section 8.3 is ``6 sqrt(2) beta`` times the channel, 12 times at that power.
+``W`` of section 8.4 is then about ``2^24`` times the pseudo-inverse of the
+estimate, and ``x`` about ``2^15 / 12``, or 2,731, times the unit-power symbol.
+Each unit is ``2^15 / 12`` times the amplitude unit of its constellation in
+TS 38.211 (``1/sqrt(2)``, ``1/sqrt(10)``, ``1/sqrt(42)`` and ``1/sqrt(170)``),
+rounded, so the thresholds ``2^(q-j) u`` below fall between the levels of the
+constellation. The RE scaling cancels between the estimate and the data. It
+only has to keep ``g00``, ``g11``, ``g01``, ``Wr`` and ``W`` unsaturated and
+``g00`` and ``g11`` at 100 or above, where the floors of the shifts move the
+scale by under 1%. A ``noise_var`` above zero shrinks ``x`` as MMSE detection
+does. A DMRS at another power moves ``x`` by ``sqrt(2) / beta``, which biases
+the inner-bit LLRs of 16QAM and above, so the host sends the DMRS at the 3 dB
+boost (interface, section 4.1).
 
 ::
 
