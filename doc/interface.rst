@@ -514,8 +514,8 @@ Run               Case            What it adds
                                   detection job are in, which makes the issue latency case
 ================  ==============  ===========================================================================
 
-The design's bench holds at most twelve runs, so four further runs are kept
-apart. The top's sign-off configuration holds the first three, which the
+The design's bench holds at most twelve runs, so five further runs are kept
+apart. The top's sign-off configuration holds the first four, which the
 coverage and mutant checks run beside the twelve, and ``tb/run_crossing.sh``
 runs ``crossing_reset`` in CI and in ``make signoff``. They are listed in the
 following table.
@@ -529,6 +529,9 @@ Run                 Case            What it adds
                                     output or sending its own REs' LLRs
 ``control_switch``  small           a ``CONTROL`` write racing a job's grant over a range of phases, the job's
                                     slice and ``llr_shift`` from one value
+``dmrs_scale``      dmrs_scale      a DMRS 3 dB above the data, then one 6-PRB symbol of each modulation with
+                                    noise_var 0, each LLR field with the sign of its sent bit, not zero and at
+                                    least half a constellation unit
 ``crossing_reset``  small           core and ring resets at many phases around the crossing handshakes
 ==================  ==============  ===========================================================================
 
@@ -545,8 +548,10 @@ after the chain's shift clock rises. The first 3,000 pulses fill every chain,
 and ``FIGURE shift_start_ns`` and ``FIGURE shift_end_ns`` bound the last 400.
 The run then resets both domains and sends no job.
 
-All fifteen runs under sign-off pass its bench and coverage checks with a
-0.943 ns clock, and ``crossing_reset`` passes on its own. The
+The fifteen other runs under sign-off pass its bench and coverage checks
+with a 0.943 ns clock, and ``crossing_reset`` passes on its own.
+``dmrs_scale`` fails, because the demapper takes a unit-power symbol at 4096
+on ``x``, which a DMRS 3 dB above the data delivers at 2,731. The
 cases use PRBs 0 to 45 and 205 to 255 of the estimate store. No run wraps
 the sequence numbers at 2^18, and no case saturates ``g00``, ``g11``, ``g01``
 or ``W``. The slice's unit testbench covers the saturating channels.

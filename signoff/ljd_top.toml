@@ -28,4 +28,4 @@ corner   = "SS"
 [[extra_bench]]
 top      = "ljd_tb"
 files    = ["tb/ljd_tb.sv"]
-plusargs = ["+test=void_pair", "+test=late_window", "+test=control_switch"]
+plusargs = ["+test=void_pair", "+test=late_window", "+test=control_switch", "+test=dmrs_scale"]

@@ -2140,12 +2140,142 @@ module ljd_tb;
   endtask
 
   // ==========================================================================
+  // Demapper scale at the DMRS power of two CDM groups
+  // ==========================================================================
+  // sent_bits.hex {tid[7:0], 6'b0, mod_order[1:0], bits[15:0]} for each
+  // detection RE in job order, bit 8l + b as sent on bit b of layer l
+  logic [31:0] sent_vector [WORD_CAPACITY];
+
+  // Amplitude unit of each constellation for a unit-power symbol at 4096.
+  // Every level of a noise-free symbol lies an odd number of units from zero,
+  // so a field below half a unit is weak.
+  localparam int CONSTELLATION_UNIT [4] = '{2896, 1295, 632, 314};
+
+  int sent_fields  [4];
+  int wrong_signs  [4];
+  int zero_fields  [4];
+  int weak_fields  [4];
+  int unused_set   [4];
+  int unlike_words [4];
+
+  function automatic string modulation_name(int order);
+    case (order)
+      0:       return "QPSK";
+      1:       return "16QAM";
+      2:       return "64QAM";
+      default: return "256QAM";
+    endcase
+  endfunction
+
+  function automatic void judge_fields(logic [95:0] data, logic [15:0] sent, int order);
+    int floor_llr;
+    floor_llr = (CONSTELLATION_UNIT[order] / 2) >> current_shift;
+    for (int l = 0; l < 2; l++)
+      for (int b = 0; b < 8; b++) begin
+        logic signed [5:0] llr;
+        llr = data[48 * l + 6 * b +: 6];
+        if (b >= 2 * (order + 1)) begin
+          if (llr != 0)
+            unused_set[order]++;
+        end else begin
+          sent_fields[order]++;
+          if (llr == 0)
+            zero_fields[order]++;
+          else if ((llr < 0) != sent[8 * l + b])
+            wrong_signs[order]++;
+          else if ((llr < 0 ? -int'(llr) : int'(llr)) < floor_llr)
+            weak_fields[order]++;
+        end
+      end
+  endfunction
+
+  // Each detection job runs alone, after the estimate pair, and its words are
+  // judged against the sent bits and against the reference
+  task automatic run_dmrs_scale();
+    string       path;
+    int          sent_total;
+    int          line;
+    int          misses;
+    string       summary;
+    logic [96:0] expected [$];
+
+    begin_pass();
+    path       = {cases_root, "/", case_name, "/sent_bits.hex"};
+    sent_total = detected_res(0, case_jobs - 1);
+    require(file_exists(path) && sent_total > 0 && sent_total <= WORD_CAPACITY,
+            "lacks sent_bits.hex or detection jobs");
+    for (int j = 0; j < case_jobs; j++)
+      require(!is_detection(job_vector[j]) || occasion_of(job_vector[j]) == OCC_SINGLE,
+              "has a detection job that is not single");
+    if (failures > 0)
+      return;
+    $readmemh(path, sent_vector, 0, sent_total - 1);
+    foreach (sent_fields[m]) begin
+      sent_fields[m]  = 0;
+      wrong_signs[m]  = 0;
+      zero_fields[m]  = 0;
+      weak_fields[m]  = 0;
+      unused_set[m]   = 0;
+      unlike_words[m] = 0;
+    end
+
+    power_on();
+    start_traffic(0);
+    line = 0;
+    for (int j = 0; j < case_jobs; j++) begin
+      logic [7:0] tid;
+      int         order;
+      int         count;
+      job_limit = j + 1;
+      if (!is_detection(job_vector[j]))
+        continue;
+
+      tid   = tid_of(job_vector[j]);
+      order = int'(job_vector[j][JOB_MOD_HI:JOB_MOD_LO]);
+      count = 12 * prb_count_of(job_vector[j]);
+      capture_tid = int'(tid);
+      captured.delete();
+      wait_captured(count);
+      if (captured.size() != count)
+        fail($sformatf("tid %0d sent %0d of its %0d words", tid, captured.size(), count));
+
+      words_of(tid, expected);
+      unlike_words[order] += differing_words(expected);
+      for (int w = 0; w < count && w < captured.size(); w++) begin
+        if (sent_vector[line + w][31:24] != tid || int'(sent_vector[line + w][17:16]) != order)
+          fail($sformatf("case %s: sent_bits.hex line %0d is not for tid %0d", case_name, line + w, tid));
+        judge_fields(captured[w][95:0], sent_vector[line + w][15:0], order);
+      end
+      line += count;
+    end
+    capture_tid = -1;
+
+    misses  = 0;
+    summary = "";
+    for (int m = 0; m < 4; m++) begin
+      int missed;
+      if (sent_fields[m] == 0)
+        continue;
+      missed = wrong_signs[m] + zero_fields[m] + weak_fields[m] + unused_set[m];
+      misses += missed;
+      summary = {summary, $sformatf(", %s %0d of %0d", modulation_name(m), missed, sent_fields[m])};
+      $display("dmrs_scale: %s %0d LLR fields, %0d of wrong sign, %0d zero, %0d weak, %0d unused fields set, %0d words unlike the reference",
+               modulation_name(m), sent_fields[m], wrong_signs[m], zero_fields[m], weak_fields[m], unused_set[m],
+               unlike_words[m]);
+      if (unlike_words[m] > 0)
+        fail($sformatf("%0d %s words differ from the reference's", unlike_words[m], modulation_name(m)));
+    end
+    if (misses > 0)
+      fail({"LLR fields that miss the sent bits at a DMRS 3 dB above the data", summary});
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   function automatic string default_case(string test);
     case (test)
       "workload", "long_job", "occasions", "bursts", "slot_ahead", "malformed",
-      "void_pair", "late_window": return test;
+      "void_pair", "late_window", "dmrs_scale": return test;
       "backpressure": return "occasions";
       "random":       return "bursts";
       default:        return "small";
@@ -2180,6 +2310,7 @@ module ljd_tb;
       "late_window":    run_late_window();
       "control_switch": run_control_switch();
       "crossing_reset": run_crossing_reset();
+      "dmrs_scale":     run_dmrs_scale();
       default:        fail({"unknown run ", test_name});
     endcase
 
