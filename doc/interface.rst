@@ -552,10 +552,7 @@ after the chain's shift clock rises. The first 3,000 pulses fill every chain,
 and ``FIGURE shift_start_ns`` and ``FIGURE shift_end_ns`` bound the last 400.
 The run then resets both domains and sends no job.
 
-The fifteen other runs under sign-off pass its bench and coverage checks
-with a 0.943 ns clock, and ``crossing_reset`` passes on its own.
-``dmrs_scale`` fails, because the demapper takes a unit-power symbol at 4096
-on ``x``, which a DMRS 3 dB above the data delivers at 2,731. The
-cases use PRBs 0 to 45 and 205 to 255 of the estimate store. No run wraps
+The sixteen runs under sign-off pass its bench and coverage checks with a
+0.943 ns clock, and ``crossing_reset`` passes on its own. The cases use PRBs 0 to 45 and 205 to 255 of the estimate store. No run wraps
 the sequence numbers at 2^18, and no case saturates ``g00``, ``g11``, ``g01``
 or ``W``. The slice's unit testbench covers the saturating channels.

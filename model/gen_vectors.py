@@ -805,7 +805,6 @@ class DmrsScale(Builder):
 
 def dmrs_scale():
     builder = DmrsScale("dmrs_scale", 110, 1 + len(SCALE_ORDERS), prbs=SCALE_PRBS)
-    builder.strict_signs = False
     for trp in range(2):
         job = model.Job(kind=model.KIND_ESTIMATE, first_re=0, first_prb=0,
                         prb_count=SCALE_PRBS, trp=trp, c_init=dmrs_c_init(0, 0, trp))

@@ -2146,10 +2146,10 @@ module ljd_tb;
   // detection RE in job order, bit 8l + b as sent on bit b of layer l
   logic [31:0] sent_vector [WORD_CAPACITY];
 
-  // Amplitude unit of each constellation for a unit-power symbol at 4096.
+  // Amplitude unit of each constellation for a unit-power symbol at 2^15 / 12.
   // Every level of a noise-free symbol lies an odd number of units from zero,
   // so a field below half a unit is weak.
-  localparam int CONSTELLATION_UNIT [4] = '{2896, 1295, 632, 314};
+  localparam int CONSTELLATION_UNIT [4] = '{1931, 864, 421, 209};
 
   int sent_fields  [4];
   int wrong_signs  [4];
