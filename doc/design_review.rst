@@ -493,15 +493,14 @@ which runs pass and which have not been run yet.
 |                          | the busy and idle windows of the idle power      |            | window run at another corner.              |                                |
 |                          | check also ran at the typical corner.            |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
-| V46 Symbol scale at the  | The demapper's units u assume a unit-power       | medium     | None in the RTL. The specification states  | Reference model runs with      |
-| usual DMRS power         | symbol at 4096 on x, which section 8.4 of the    |            | the scale at each DMRS amplitude. A gain   | random channels. Open.         |
-|                          | specification delivers only for a DMRS 0.51 dB   |            | on x or units scaled by the DMRS power     |                                |
-|                          | below the data. At 0 dB the symbol comes out at  |            | would remove the bias.                     |                                |
-|                          | 3,862 and with the 3 dB boost of two CDM groups  |            |                                            |                                |
-|                          | at 2,731, 94% and 67% of the assumed scale, so   |            |                                            |                                |
-|                          | the inner-bit LLRs of 16QAM and above are        |            |                                            |                                |
-|                          | biased. The reference model reproduces the three |            |                                            |                                |
-|                          | figures.                                         |            |                                            |                                |
+| V46 Symbol scale at the  | The demapper's units u assumed a unit-power      | high       | Commit 8e3c779 sets the units for x at     | Run dmrs_scale fails before    |
+| usual DMRS power         | symbol at 4096 on x, which section 8.4 of the    |            | 2^15/12 per unit-power symbol, and         | the mend and passes after it.  |
+|                          | specification delivers only for a DMRS 0.51 dB   |            | interface 4.1 asks the host for the DMRS   | Closed.                        |
+|                          | below the data. The pilot layout of section 8.3  |            | at the 3 dB boost.                         |                                |
+|                          | holds two CDM groups without data, whose 3 dB    |            |                                            |                                |
+|                          | boost gives 2,731, so 64QAM and 256QAM inner     |            |                                            |                                |
+|                          | bits came out with the wrong sign and 16QAM      |            |                                            |                                |
+|                          | inner bits weak.                                 |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
 | V47 Slice rtl check on   | signoff's rtl check reads every output, register | medium     | None in the design. The pending row        | Run T29 and its rerun at       |
 | the crossing mend        | and macro input of the slice as different from   |            | ljd_slice:rtl holds it as a tool fault     | 03903f7, rtl checks on four    |
