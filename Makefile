@@ -128,29 +128,31 @@ build/%/9_route.sha: build/%/8_groute.odb $(SETTINGS) flow/pnr/levels/%.tcl flow
 build/%/9_route.odb: build/%/9_route.sha
 	$(call run,detail_route)
 
-# The top mends hold and setup on its routed database before the finish, in
-# three sessions, since an extraction spoils the incremental route after it
+# Both levels mend hold and setup on their routed databases before the
+# finish, in sessions of their own, since an extraction spoils the
+# incremental route after it
 ECO_SCRIPTS := flow/pnr/eco_extract.tcl flow/pnr/eco_buffers.tcl flow/pnr/eco.tcl
 
 # Leave the hold buffers out and swap flavors on the routed database alone.
 # Their route stopped with DRT-1231 at a scan enable pin in runs T16 and T17,
 # and the retry in the same session routed nearly the whole top again.
 TOP_ECO_BUFFERS := 0
-TOP_ECO_STEPS   := eco_extract $(if $(filter 1,$(TOP_ECO_BUFFERS)),eco_buffers) eco
+ECO_BUFFERS      = $(if $(filter ljd_top,$*),$(TOP_ECO_BUFFERS),0)
+ECO_STEPS        = eco_extract $(if $(filter 1,$(ECO_BUFFERS)),eco_buffers) eco
 
-build/ljd_top/9_eco.sha: build/ljd_top/9_route.odb $(SETTINGS) flow/pnr/levels/ljd_top.tcl flow/pnr/levels/ljd_top_hold.tcl $(ECO_SCRIPTS) flow/sdc/ljd_top.sdc $(MACRO_LIBS) $(SLICE_VIEWS) FORCE
+build/%/9_eco.sha: build/%/9_route.odb $(SETTINGS) flow/pnr/levels/%.tcl $(ECO_SCRIPTS) flow/sdc/%.sdc $(MACRO_LIBS) FORCE
 	$(stamp)
 
-build/ljd_top/9_eco.odb: build/ljd_top/9_eco.sha
-	for step in $(TOP_ECO_STEPS); do \
-	  LEVEL=ljd_top RESULTS=$(CURDIR)/build/ljd_top SDC=flow/sdc/ljd_top.sdc ECO_BUFFERS=$(TOP_ECO_BUFFERS) \
-	    $(OPENROAD) flow/pnr/$$step.tcl > build/ljd_top/9_$$step.log 2>&1 \
-	    || { tail -20 build/ljd_top/9_$$step.log; exit 1; }; \
+build/ljd_top/9_eco.sha: flow/pnr/levels/ljd_top_hold.tcl $(SLICE_VIEWS)
+
+build/%/9_eco.odb: build/%/9_eco.sha
+	for step in $(ECO_STEPS); do \
+	  LEVEL=$* RESULTS=$(CURDIR)/build/$* SDC=flow/sdc/$*.sdc ECO_BUFFERS=$(ECO_BUFFERS) \
+	    $(OPENROAD) flow/pnr/$$step.tcl > build/$*/9_$$step.log 2>&1 \
+	    || { tail -20 build/$*/9_$$step.log; exit 1; }; \
 	done
 
-build/ljd_top/final.sha: build/ljd_top/9_eco.odb
-
-build/%/final.sha: build/%/9_route.odb $(SETTINGS) flow/pnr/levels/%.tcl flow/pnr/finish.tcl flow/sdc/%.sdc $(MACRO_LIBS) FORCE
+build/%/final.sha: build/%/9_eco.odb $(SETTINGS) flow/pnr/levels/%.tcl flow/pnr/finish.tcl flow/sdc/%.sdc $(MACRO_LIBS) FORCE
 	$(stamp)
 
 # The finish also writes the extracted SPEF and its timing report
@@ -212,7 +214,7 @@ detail:    build/$(LEVEL)/6_detail.odb
 cts:       build/$(LEVEL)/7_cts.odb
 groute:    build/$(LEVEL)/8_groute.odb
 route:     build/$(LEVEL)/9_route.odb
-eco:       build/ljd_top/9_eco.odb
+eco:       build/$(LEVEL)/9_eco.odb
 final:     build/$(LEVEL)/final.odb
 gds:       build/$(LEVEL)/final.gds
 abstract:  $(SLICE_VIEWS)

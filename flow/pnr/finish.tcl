@@ -4,12 +4,8 @@
 
 source flow/pnr/settings.tcl
 
-# The top finishes from its slew and hold ECO
-if {$level eq "ljd_top"} {
-  read_db $results/9_eco.odb
-} else {
-  read_db $results/9_route.odb
-}
+# Both levels finish from their slew and hold ECO
+read_db $results/9_eco.odb
 read_repair_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
