@@ -1617,7 +1617,7 @@ retirement.
 17 RTL freeze
 =============
 
-The RTL of both levels is frozen at commit ``8877036``. The first pass of
+The RTL of both levels is frozen at commit ``96feb5f``. The first pass of
 scan, clock trees, routing and sign-off called for two repeater registers, on
 the load path and the job path, for reset gates that synthesis keeps apart
 from the logic, and for assertions that start once a reset has acted. The top's

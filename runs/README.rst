@@ -139,6 +139,10 @@ T29       ljd_top    clock tree        -128.1      -2.401      -9.0    none     
                                                                                                     checkout of ``8877036``
 T29       ljd_top    global route      +6.5        0.0         -10.9   0         none   7,677 um2   ``release.rst``, queue count
                                                                                                     select
+T29       ljd_top    GDS, sign-off     -6.1        -0.016      -8.5    0         0      7,677 um2   ``release.rst``, ended at
+                                                                                                    macros, clocks fail
+S13       ljd_slice  GDS, sign-off     +15.7       0.0         +0.08   0         0      4,698 um2   ``release.rst``, run T30,
+                                                                                                    units, slice eco stage
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top

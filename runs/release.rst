@@ -470,9 +470,29 @@ the typical corner. The idle top keeps its core clock tree running (2.84 mW of
 clock power) and each gated slice leaks 1.05 mW. The shift configuration at
 SS meets IR drop with 0.27% on VDD and 0.32% on VSS.
 
-The top's ``signoff run`` had not ended when the session closed this record,
-since its routing check was still running. Its timing reports and IR logs were
-read from its folder. Setup misses at SS by 6.1 ps in func and 7.5 ps in
+The top's ``signoff run`` had not ended when the session closed. Its log
+reached the ``macros`` check after 1 h 34 min, and the checks after it did not
+run. Up to there it failed ``clocks`` and ``mutants`` and left ``slack`` and
+``rtl`` open under their rows. Every other check passed, among them drc, lvs,
+routing, electrical, ir, power and gatesim.
+
+::
+
+    ERROR mutants      0 of 1 items passed, 346 s
+            error run: the bench does not build: %Error: tb/ljd_crossing_tb.sv:13:31: Can't find definition of 'u_slice0' ...
+    OPEN  slack        56 of 63 items passed, 4099 s
+    FAIL  clocks       15 of 24 items passed, 5659 s
+            fail port_skew/func/SS/clk: 0.063768 ns (at most 0.04715), u_re_ingress.edge_valid_reg/CLK at 0.6895, mean 0.6257; 1 of 280 port registers over
+            fail slew/func/TT: 63.929 ps (at most 60), u_dispatcher.end_re[166]_reg/CLK; 13 of 9871 pins over
+
+The mutants check flattens the design, where ``crossing_reset`` names the
+slices by hierarchy, and commit ``03903f7`` moved that run to a script of its
+own. The clock slew comes from the leaf net of ``clkbuf_3_2_0__19039_``, a
+gated group of ``u_dispatcher.end_re``, whose 17 registers see 57 to 64 ps
+behind a 12.7 ps driver slew. ``u_re_ingress.edge_valid_reg`` hangs on a leaf
+behind three wire repeaters and runs 64 ps after the register mean at SS.
+
+Setup misses at SS by 6.1 ps in func and 7.5 ps in
 capture on ``m_llr_tready`` to a clock gate and to the three
 ``queue_count`` registers, and hold misses at FF by 8.5 ps in func, capture
 and shift on ``u_crossbar.queue[290]_reg`` to
@@ -480,8 +500,10 @@ and shift on ``u_crossbar.queue[290]_reg`` to
 ``scan_out[2]`` in shift mode, and at SS by 0.1 ps on ``s_re_tdata[74]`` in
 capture. The eco stage had slowed the crossbar queue registers that start the
 ``eligible_ready`` paths, and undid its third round when setup fell below
-its level. IR drop at SS on the busy window reads 1.51% on VDD and 1.78% on
-VSS against 1.9%.
+its level. The clock gate ``_56747_`` takes its enable from ``m_llr_tready``
+through four cells, with 67.7 ps of setup at SS, and its clock arrives 199 ps
+before the port budget's reference register. IR drop at SS on the busy window
+reads 1.51% on VDD and 1.78% on VSS against 1.9%.
 
 ::
 
@@ -511,8 +533,8 @@ Cell area                       7,644.4 um2             7,677.4 um2 (eco
 Route time and peak             1 h 18 min, 33.4 GB     1 h 29 min, 31.1 GB
 ==============================  ======================  ======================
 
-Not run on run T29 in the session: the top's verdict and its routing, lvs and
-electrical results, the own checks (clock tree budget, flat timing, SLVT share,
+Not run on run T29 in the session: the top's verdict and the checks after
+``macros``, the own checks (clock tree budget, flat timing, SLVT share,
 hold buffer area, utilization, four-state checks, scan simulation, RTL proof
 and ``crossing_reset`` on the run's checkout) and ``make views``. The slice's
 mutants check passed, with the crossing's quiet counter among the control
