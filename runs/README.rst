@@ -143,6 +143,12 @@ T29       ljd_top    GDS, sign-off     -6.1        -0.016      -8.5    0        
                                                                                                     macros, clocks fail
 S13       ljd_slice  GDS, sign-off     +15.7       0.0         +0.08   0         0      4,698 um2   ``release.rst``, run T30,
                                                                                                     units, slice eco stage
+T30       ljd_top    clock tree        -124.3      -1.556      -1.1    none      none   7,530 um2   ``release.rst``, route and
+                                                                                                    eco stages of T26
+T30       ljd_top    global route      +0.3        0.0         -12.3   0         none   7,699 um2   ``release.rst``, route
+                                                                                                    parasitics, 2.82% hold
+T30       ljd_top    GDS, sign-off     +9.9        0.0         -6.1    0         0      7,699 um2   ``release.rst``, SIGNOFF FAIL
+                                                                                                    on clocks and record
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top

@@ -21,6 +21,8 @@ T26    ``e6c0ef8``  5 h 9 min     VIEWS PASS  slice SIGNOFF PASS (S11), top SIGN
                                               on slack, mutants and rtl
 T29    ``8877036``  not ended     not run     slice SIGNOFF FAIL (S12) on record and the
                                               rtl tool row, top misses setup and hold
+T30    ``502d0f7``  4 h 7 min     VIEWS PASS slice SIGNOFF OPEN (S13) on the rtl tool row,
+                                              top SIGNOFF FAIL on clocks and record
 =====  ===========  ============  ==========  ==========================================
 
 2 Run T21
@@ -540,4 +542,119 @@ and ``crossing_reset`` on the run's checkout) and ``make views``. The slice's
 mutants check passed, with the crossing's quiet counter among the control
 survivors, and ``crossing_reset`` fails with that counter's wait removed
 (``assign quiet = 1'b1``), so that run catches it outside sign-off.
+
+10 Run T30
+==========
+
+Run T30 is ``make signoff`` at commit ``502d0f7``. The commit holds the
+repaired RTL of run T29 with the demapper units for a DMRS 3 dB above one data
+layer (commit ``8e3c779``, review V46), the LLR merge queue count as one sum
+again (commit ``96feb5f``), the route and eco stages of release run T26 (commit
+``ec5dd4b``), and an eco stage for the slice (commit ``502d0f7``). The top's
+synthesized netlist of commit ``01d62c5`` equals run T29's byte for byte
+before the merge revert, so the demapper units reach only the slice.
+
+The slice's stages up to the detailed route ran first in a sibling folder at
+commit ``8e3c779``, whose slice inputs differ only in ``ljd_llr_merge.sv``,
+which the slice does not read. They were copied into the run's empty build
+folder, and make reran the slice's synthesis, got the same netlist byte for
+byte and took the later stamps as current. The first start of ``make signoff``
+was stopped after the slice's finish report read hold at FF at -4.6 ps on the
+scan hop from ``demapper.queue[0][29]_reg`` to
+``ctrl.coefficient_address[1]_reg/SI``, since no stage of the slice mended
+hold on the routed database. Commit ``502d0f7`` runs the eco stage's
+extraction and swaps at both levels, and the run started again.
+
+.. image:: img/ljd_top_route_t30.png
+   :width: 700
+
+The slice (run S13) meets timing and IR drop, and ends in SIGNOFF OPEN with
+only the ``rtl`` tool row open. The eco stage swapped the hop's start register
+to RVT.
+
+::
+
+    hold round 1: 2 endpoints miss, 1 cells swapped slower {demapper.queue\[0\]\[29\]_reg}
+    ss                12.7          0.0         21.7          0.0
+    ff               242.0          0.0          0.1          0.0
+    SIGNOFF OPEN ljd_slice (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's layout took 2 h 22 min, of which the detailed route took 1 h 15 min
+at a peak of 30.5 GB and ended with no violation. The global route ended with
+no overflow, setup +0.3 ps at SS and hold -12.3 ps at FF on route parasitics.
+The eco stage swapped two clock-net repeaters faster for setup and 14 cells
+slower for hold over three rounds.
+
+::
+
+    setup round 1: 1 endpoints miss, 1 cells swapped faster max_length8799
+    hold round 2: 9 endpoints miss, 7 cells swapped slower {u_crossbar.slice_load_data\[507\]_reg} ...
+    After the swaps
+    ss                 9.9          0.0          3.3          0.0
+    ff               205.0          0.0         -8.5        -13.5
+
+The finish stage's report reads setup +9.9 ps at SS and hold +0.3 ps at FF.
+Sign-off reads the same setup and misses hold at FF on two endpoints, both
+``m_llr_tready`` to ``u_llr_merge.queue_count``. Sign-off takes the port
+budget's reference register at its own mean arrival, and its window on this
+port is about 6 ps narrower than the flow's.
+
+::
+
+    fail hold/func/FF: -0.005207 ns (at least 0), m_llr_tready to u_llr_merge.queue_count[0]_reg/D; 2 of 21482 endpoints miss
+    fail hold/capture/FF: -0.00608 ns (at least 0), m_llr_tready to u_llr_merge.queue_count[0]_reg/D; 2 of 21471 endpoints miss
+    func/FF/hold.rpt     m_llr_tready to u_llr_merge.queue_count[1]_reg   -0.0017
+    capture/FF/hold.rpt  m_llr_tready to u_llr_merge.queue_count[1]_reg   -0.0026
+
+The window runs at SS give 51.77 mW of standard-cell power busy and 9.14 mW
+idle, top and four slices, 17.66% against 14%. The shift configuration at SS
+meets IR drop with 0.22% on VDD and 0.31% on VSS. The own checks pass for the
+SLVT share (slice 21.7%, top 10.3%), hold buffer area (slice 1.16%, top
+2.82%), utilization and channels, the four-state outputs of both levels, the
+scan simulation through all 20 chains, the RTL proof (14,089 of 14,089
+points) and ``crossing_reset``. The clock tree budget fails at the top with
+184.7 ps of register skew at SS and 125.6 ps at FF, and slice 3 62.2 ps after
+the register mean at SS. Flat timing meets setup in func at SS (+6.2 ps) and
+shift mode, and misses hold at FF in func by 2.9 ps.
+
+The top's ``signoff run`` took 1 h 40 min and ended in SIGNOFF FAIL. The
+``clocks`` check failed on port skew of ``u_re_ingress.edge_valid_reg``, as in
+run T29, while the clock slew at TT that run T29 missed is met. The ``record``
+check failed on the power of the busy window at SS, which the record holds as
+run T26's whole-run power at TT, and on three fewer excepted endpoints. The
+``levels`` check is open on the slice's ``rtl`` tool row. IR drop at SS on
+the busy window reads 1.05% on VDD and 1.73% on VSS against 1.9%, and drc,
+lvs, routing, electrical and power pass. The three new rows of
+``signoff/pending`` hold clocks, record and levels, and the record was not
+renewed, since a ``--record`` run of the top repeats the whole sign-off.
+
+::
+
+    FAIL  clocks       18 of 24 items passed, 5415 s
+            fail port_skew/func/SS/clk: 0.067285 ns (at most 0.04715), u_re_ingress.edge_valid_reg/CLK at 0.6727, mean 0.6055; 1 of 280 port registers over
+    FAIL  record       19 of 21 items passed, 0 s
+            fail excepted_endpoints: 1025, recorded as 1028 (within 0.02)
+            fail power_mw: 65.514, recorded as 52.724 (within 1.05)
+    SIGNOFF FAIL ljd_top (not signed off): 24 passed; failed: clocks, record; open: mutants, rtl, slack, levels; not applicable: lock, frozen, antenna, faults
+
+The time of 4 h 7 min runs from the second start of ``make signoff`` to the
+top's verdict. The script then ran the shift and window configurations and the
+own checks again, which had already run by hand beside the top's sign-off on
+the same databases and gave the figures above.
+
+The figures of runs T26, T29 and T30 are compared in the following table.
+
+==============================  ==================  ==================  ==================
+Figure                          T26                 T29                 T30
+==============================  ==================  ==================  ==================
+Setup, SS                       +6.3 ps             -6.1 ps func,       +9.9 ps
+                                                    -7.5 ps capture
+Hold, FF                        -6.5 ps func,       -8.5 ps in every    -5.2 ps func,
+                                -7.4 ps capture     mode                -6.1 ps capture
+Hold endpoints missing at FF    queue_count[0],     eligible_ready[0],  queue_count[0],
+                                queue_count[2]      [1] and [3]         queue_count[1]
+Slice setup SS, hold FF         +24.3, +1.4 ps      +7.4, +4.1 ps       +15.7, +0.08 ps
+Idle power share                9.71%, TT           17.87%, SS          17.66%, SS
+Route time and peak             1 h 18 min, 33.4 GB 1 h 29 min, 31.1 GB 1 h 15 min, 30.5 GB
+==============================  ==================  ==================  ==================
 
