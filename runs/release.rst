@@ -21,7 +21,7 @@ T26    ``e6c0ef8``  5 h 9 min     VIEWS PASS  slice SIGNOFF PASS (S11), top SIGN
                                               on slack, mutants and rtl
 T29    ``8877036``  not ended     not run     slice SIGNOFF FAIL (S12) on record and the
                                               rtl tool row, top misses setup and hold
-T30    ``502d0f7``  4 h 7 min     VIEWS PASS slice SIGNOFF OPEN (S13) on the rtl tool row,
+T30    ``502d0f7``  4 h 7 min     VIEWS PASS  slice SIGNOFF OPEN (S13) on the rtl tool row,
                                               top SIGNOFF FAIL on clocks and record
 =====  ===========  ============  ==========  ==========================================
 
