@@ -655,6 +655,6 @@ Hold endpoints missing at FF    queue_count[0],     eligible_ready[0],  queue_co
                                 queue_count[2]      [1] and [3]         queue_count[1]
 Slice setup SS, hold FF         +24.3, +1.4 ps      +7.4, +4.1 ps       +15.7, +0.08 ps
 Idle power share                9.71%, TT           17.87%, SS          17.66%, SS
-Route time and peak             1 h 18 min, 33.4 GB 1 h 29 min, 31.1 GB 1 h 15 min, 30.5 GB
+Route time, peak memory          78 min, 33.4 GB     89 min, 31.1 GB     75 min, 30.5 GB
 ==============================  ==================  ==================  ==================
 
