@@ -13,9 +13,10 @@ openroad_check="openroad -no_init -no_splash -threads 8 -exit"
 # ----------------------------------------------------------------------------
 # Sign-off of one level, its shift configuration and both windows
 # ----------------------------------------------------------------------------
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv
 signoff_level() {
   local level=$1
-  signoff_step $level signoff/$level.toml -j 8
+  signoff_step $level signoff/$level.toml -j 8 ${SIGNOFF_RECORD:+--record}
 
   VERDICTS="PARTIAL" signoff_step ${level}_shift signoff/${level}_shift.toml --only power,ir -j 8
   for window in busy idle; do
