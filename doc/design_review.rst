@@ -420,15 +420,13 @@ which runs pass and which have not been run yet.
 |                          | missed by 7.3 ps on the RVT flop of              |            |                                            |                                |
 |                          | queue_count[2]_reg.                              |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
-| V38 Port hold buffers    | The route stage's port round gave a pin a hold   | high       | Commit e6c0ef8 keeps 15 ps of setup on     | Run T26 at e6c0ef8:            |
-| kept out by setup        | buffer only where 50 ps of setup besides 25 ps a |            | port paths, and commit 2970b7f keeps none, | queue_count[1]_reg met,        |
-|                          | buffer remained. The m_llr_tready paths to       |            | which gives queue_count[0]_reg one buffer  | queue_count[0]_reg -7.4 ps at  |
-|                          | u_llr_merge.queue_count[0]_reg and [1] read 34.4 |            | at the global route. Commit a5a2199        | FF. Probe T28 at a5a2199: the  |
-|                          | and 40.5 ps of setup there, against 49.6 and     |            | charges 32 ps of setup a buffer and lets   | queue_count paths meet hold,   |
-|                          | 55.6 ps at sign-off (run T24), so they got none  |            | the eco stage swap a cell slower with 12   | setup -0.4 ps at SS on         |
-|                          | and missed hold at FF in runs T20 to T25.        |            | ps of setup.                               | queue_count[2]_reg and hold    |
-|                          |                                                  |            |                                            | -0.06 ps at FF on              |
-|                          |                                                  |            |                                            | edge_data[47]_reg. Open.       |
+| V38 Port hold buffers    | The route stage's port round gave a pin a hold   | high       | Commit e6c0ef8 keeps 15 ps of setup on     | Run T31 at cd1d7fc: hold at FF |
+| kept out by setup        | buffer only where 50 ps of setup besides 25 ps a |            | port paths. Commit cd1d7fc moves the two   | +2.7 ps on queue_count[0]_reg  |
+|                          | buffer remained. The m_llr_tready paths to       |            | capture registers earlier by SLVT clock    | and +6.2 ps on                 |
+|                          | u_llr_merge.queue_count[0]_reg and [1] read 34.4 |            | buffers in the eco stage.                  | queue_count[1]_reg in capture. |
+|                          | and 40.5 ps of setup there, against 49.6 and     |            |                                            | Closed.                        |
+|                          | 55.6 ps at sign-off (run T24), so they got none  |            |                                            |                                |
+|                          | and missed hold at FF in runs T20 to T25.        |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
 | V39 Register skew from   | The own clock tree check reads 156.0 ps of       | medium     | None yet. A tree whose levels follow the   | Own clock tree check on run    |
 | far leaves               | register skew at SS in func mode on run T26's    |            | sinks' spread, or a leaf placed at its     | T26's tree stage database with |
@@ -443,11 +441,11 @@ which runs pass and which have not been run yet.
 |                          | u_dispatcher.candidate[73]_reg, 10 um from its   |            |                                            |                                |
 |                          | level-3 buffer, arrives 23 ps after it.          |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
-| V40 One window for       | After probe T28, m_llr_tready to                 | high       | None yet. Timing the eco stage's port      | Probe T28 at a5a2199: setup    |
-| queue_count[2]           | u_llr_merge.queue_count[2]_reg keeps about 1.3   |            | paths against the reference register that  | -0.4 ps at SS in capture, flat |
-|                          | ps between its hold at FF and its setup at SS at |            | sign-off takes, and a capture clock for    | setup -15.0 ps. Open.          |
-|                          | sign-off, less than one flavor step of a cell on |            | this register alone, are the next          |                                |
-|                          | its path. The eco stage read its setup 4.2 ps    |            | attempts.                                  |                                |
+| V40 One window for       | After probe T28, m_llr_tready to                 | high       | Commit cd1d7fc gives queue_count[0]_reg    | Run T31 at cd1d7fc: setup +6.0 |
+| queue_count[2]           | u_llr_merge.queue_count[2]_reg keeps about 1.3   |            | and [1] their own earlier capture clock    | ps at SS in capture and hold   |
+|                          | ps between its hold at FF and its setup at SS at |            | and leaves queue_count[2]_reg on its leaf. | +9.7 ps at FF, flat setup -6.1 |
+|                          | sign-off, less than one flavor step of a cell on |            |                                            | ps at SS. Open for flat        |
+|                          | its path. The eco stage read its setup 4.2 ps    |            |                                            | timing.                        |
 |                          | above sign-off's capture mode, and flat timing   |            |                                            |                                |
 |                          | reads it 13.6 to 15.0 ps short. The finish       |            |                                            |                                |
 |                          | stage's report on the flow's SDC took another    |            |                                            |                                |

@@ -149,6 +149,8 @@ T30       ljd_top    global route      +0.3        0.0         -12.3   0        
                                                                                                     parasitics, 2.82% hold
 T30       ljd_top    GDS, sign-off     +9.9        0.0         -6.1    0         0      7,699 um2   ``release.rst``, SIGNOFF FAIL
                                                                                                     on clocks and record
+T31       ljd_top    GDS, sign-off     +6.0        0.0         +0.27   0         0      7,699 um2   ``release.rst``, eco of T30,
+                                                                                                    SLVT port register clocks
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top

@@ -23,6 +23,9 @@ T29    ``8877036``  not ended     not run     slice SIGNOFF FAIL (S12) on record
                                               rtl tool row, top misses setup and hold
 T30    ``502d0f7``  4 h 7 min     VIEWS PASS  slice SIGNOFF OPEN (S13) on the rtl tool row,
                                               top SIGNOFF FAIL on clocks and record
+T31    ``cd1d7fc``  2 h 22 min    VIEWS PASS  eco of T30's databases, slice SIGNOFF OPEN on the
+                                              rtl tool row, top SIGNOFF OPEN on mutants,
+                                              rtl and levels at ``00c9066``
 =====  ===========  ============  ==========  ==========================================
 
 2 Run T21
@@ -658,3 +661,158 @@ Idle power share                9.71%, TT           17.87%, SS          17.66%, 
 Route time, peak memory          78 min, 33.4 GB     89 min, 31.1 GB     75 min, 30.5 GB
 ==============================  ==================  ==================  ==================
 
+
+11 Run T31
+==========
+
+Run T31 is an ECO of run T30's layout. ``make signoff`` ran at commit
+``cd1d7fc`` in a build folder that held run T30's databases of both levels.
+The slice's stages and the top's stages up to the detailed route were
+current, so make reran the top's eco stage, its finish and GDS, and every
+sign-off run and own check. The slice's databases are those of run S13.
+
+Run T30's sign-off missed hold at FF on ``m_llr_tready`` into
+``u_llr_merge.queue_count[0]_reg`` and ``queue_count[1]_reg``, and the port
+window at SS on ``u_re_ingress.edge_valid_reg``. Sign-off times a port path
+from the register nearest the mean clock arrival of one corner and gives the
+shared part of the tree no reconvergence credit on it. The flow times both
+corners in one session and picks another reference register, so its finish
+report read hold +0.3 ps at FF where sign-off read -5.2 ps. The capture
+registers hang on ``clkbuf_leaf_11_data_clock_regs``, and their data paths
+are RVT from the input buffer's load onwards, so no flavor swap on the data
+side was left. ``edge_valid_reg`` hangs behind four repeaters of the ungated
+``core_clock_regs`` tree, 67.3 ps after the mean at SS.
+
+A probe ran sign-off's own timing script of run T30 for func at each corner,
+one corner a session, on run T30's final database and extraction, with flavor
+swaps made right after the database was read. Slowing the three data cells
+that are not RVT (``input8457``, ``_56444_`` and ``_56447_``) left
+``queue_count[0]_reg`` at -0.5 ps of hold at FF and took setup at SS to
+-0.4 ps on ``queue_count[2]_reg``. SLVT clock buffers above the registers
+served both misses. The first set below, six levels above ``edge_valid_reg``
+and three above the queue count registers, reached the port window with
+0.5 ps to spare at SS and left ``queue_count[0]_reg`` at 0.0 ps. One more
+level above ``edge_valid_reg`` and two more above the queue count registers
+gave the figures of the second set.
+
+The probe's figures are compared in the following table.
+
+========================================  ==========  ==========  ==========
+Probe on run T30's database, func         no swaps    6 and 3     7 and 5
+                                                      levels      levels
+========================================  ==========  ==========  ==========
+Hold at FF, ``queue_count[0]_reg``        -5.2 ps     0.0 ps      +3.6 ps
+Hold at FF, ``queue_count[1]_reg``        -1.7 ps     +3.5 ps     +7.1 ps
+Worst hold at FF                          -5.2 ps     0.0 ps      +0.7 ps
+Worst setup at SS                         +9.9 ps     +9.9 ps     +7.4 ps
+``edge_valid_reg`` after the mean, SS     67.3 ps     46.7 ps     43.6 ps
+``edge_valid_reg`` after the mean, TT     58.2 ps     45.5 ps     43.7 ps
+``edge_valid_reg`` after the mean, FF     52.9 ps     45.8 ps     44.8 ps
+========================================  ==========  ==========  ==========
+
+Commit ``cd1d7fc`` adds a third session to the top's eco stage
+(``flow/pnr/eco_port_clock.tcl``), which swaps five buffer levels above the
+two queue count registers and seven above ``edge_valid_reg`` to SLVT. Delay
+chains, clock gates and the multiplexer keep their flavor. It swapped 11
+buffers, as in the probe's second set, since ``wire8725`` was SLVT already.
+
+::
+
+    Port registers after the clock swaps, ps after the mean
+      u_llr_merge.queue_count[0]_reg     ss  -18.3   ff    0.2
+      u_llr_merge.queue_count[1]_reg     ss  -18.1   ff    0.4
+      u_re_ingress.edge_valid_reg        ss   43.6   ff   44.8
+    After the clock swaps
+    corner      setup WNS    setup TNS     hold WNS     hold TNS
+    ss               -1.1         -1.1         10.0          0.0
+    ff              191.7          0.0          0.3          0.0
+
+The flow's session reads setup -1.1 ps at SS on ``queue_count[2]_reg`` from
+its own reference register, where sign-off reads +7.4 ps in func and +6.0 ps
+in capture. The layout picture of the final database equals run T30's pixel
+for pixel (``compare -metric AE`` reads 0), since a flavor swap changes only
+the implant, so ``img/ljd_top_route_t30.png`` stands for both runs.
+
+The top's ``signoff run`` in ``make signoff`` took 1 h 46 min and met every
+timing, clock, IR and layout check. It ended in SIGNOFF FAIL because the
+pending rows of ``slack``, ``clocks`` and ``record`` stood over nothing, and
+wrote the run's figures to ``runs/signoff.csv``. Commit ``00c9066`` takes the
+three rows out, and a second ``signoff run`` of the top at that commit, on
+the same databases and with ``--record``, gave the verdict.
+
+::
+
+    FAIL  slack        63 of 64 items passed, 2659 s
+            fail pending/*: nothing fails under the pending row ljd_top:slack: remove the row
+    FAIL  clocks       24 of 25 items passed, 4250 s
+            fail pending/*: nothing fails under the pending row ljd_top:clocks: remove the row
+    PASS  ir           2 of 2 items passed, 4594 s
+    PASS  drc          3 of 3 items passed, 6373 s
+    SIGNOFF FAIL ljd_top (not signed off): 24 passed; failed: slack, clocks, record; open: mutants, rtl, levels; not applicable: lock, frozen, antenna, faults
+
+The second run took 1 h 40 min.
+
+::
+
+    PASS  slack        63 of 63 items passed, 2898 s
+    PASS  clocks       24 of 24 items passed, 4581 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ljd_top (not signed off): 26 passed; open: mutants, rtl, levels; not applicable: lock, frozen, antenna, faults, record
+
+Setup at SS is least on ``m_llr_tready`` to ``queue_count[2]_reg``, which
+keeps its leaf, and hold at FF on the crossbar's load registers into slice 3,
+whose launch clock the swap of ``clkbuf_0_data_clock_regs`` moved earlier.
+
+::
+
+    capture/SS setup  0.006017  u_llr_merge.queue_count[2]_reg/D  from m_llr_tready
+    func/FF hold      0.000729  u_dispatcher.issue_shift[2]_reg/D  from u_config_crossing.llr_shift[2]_reg
+    capture/FF hold   0.002750  u_llr_merge.queue_count[0]_reg/D  from m_llr_tready
+    capture/FF hold   0.000269  u_slice3/load_data[104]  from u_crossbar.slice_load_data[488]_reg
+
+IR drop at SS on the busy window reads 1.05% on VDD at
+``clkbuf_1_0_0_data_clock`` and 1.73% on VSS at ``u_slice2``, as in run T30.
+The shift configuration reads 0.22% and 0.31%. The window runs give 51.80 mW
+of standard-cell power busy and 9.16 mW idle, 17.68% against 14%. In the idle
+top's 4.99 mW the clock tree's buffers and gates draw 2.5 mW, the clock pins
+of the flops 1.5 mW and leakage 1.0 mW. The own checks ran by hand beside the
+sign-off on the same databases, and ``make signoff`` ran them again after the
+top's verdict. The SLVT share (slice 21.7%, top 10.3%), the hold buffer area
+(slice 1.16%, top 2.82%), utilization and channels, the four-state outputs of
+both levels, the scan simulation through all 20 chains, the RTL proof (14,089
+of 14,089 points) and ``crossing_reset`` pass. The clock tree budget misses
+at the top with 176.6 ps of register skew at SS and 120.1 ps at FF, and slice
+3 62.8 ps after the register mean at SS. Flat timing misses setup at SS by
+6.1 ps in func on ``queue_count[2]_reg`` and hold at FF by 1.2 ps in func
+and 2.0 ps in capture on ``u_crossbar.slice_load_data[482]_reg`` to
+``u_slice3/load_data_in[98]_reg``. ``make views`` wrote and checked all 36
+views (``VIEWS PASS build/views: 36 views of ljd_slice, ljd_top``).
+
+The figures of runs T26, T30 and T31 are compared in the following table.
+
+==============================  ==================  ==================  ==================
+Figure                          T26                 T30                 T31
+==============================  ==================  ==================  ==================
+Setup, SS                       +6.3 ps             +9.9 ps             +6.0 ps capture,
+                                                                        +7.4 ps func
+Hold, FF                        -6.5 ps func,       -5.2 ps func,       +0.73 ps func,
+                                -7.4 ps capture     -6.1 ps capture     +0.27 ps capture
+Hold endpoints missing at FF    queue_count[0],     queue_count[0],     none
+                                queue_count[2]      queue_count[1]
+Port window at SS               met                 67.3 ps             43.6 ps
+                                                    (edge_valid_reg)    (edge_valid_reg)
+Flat setup SS, hold FF          met, -4.4 ps        +6.2 ps, -2.9 ps    -6.1 ps, -2.0 ps
+Clock tree register skew, SS    138.6 ps            184.7 ps            176.6 ps
+Idle power share                9.71%, TT           17.66%, SS          17.68%, SS
+==============================  ==================  ==================  ==================
+
+Setup at SS is 0.3 ps below run T26's, and flat setup now misses on
+``queue_count[2]_reg``, since flat timing takes its reference register from a
+mean that holds the slices' registers too. The flow's own reference register
+still differs from sign-off's, so the eco stage cannot tell the port paths'
+margins by itself. The registers and levels of the clock swaps were chosen
+from the probe on sign-off's scripts, and a later layout with other clock
+paths needs the probe again. The idle power share, the clock tree budget and
+flat timing stay open in ``signoff/pending`` with the causes given there. The
+probe's scripts are copies of sign-off's own timing script with the swaps
+added, kept outside the repository, and they timed func mode alone.
