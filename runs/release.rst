@@ -780,13 +780,14 @@ sign-off on the same databases, and ``make signoff`` ran them again after the
 top's verdict. The SLVT share (slice 21.7%, top 10.3%), the hold buffer area
 (slice 1.16%, top 2.82%), utilization and channels, the four-state outputs of
 both levels, the scan simulation through all 20 chains, the RTL proof (14,089
-of 14,089 points) and ``crossing_reset`` pass. The clock tree budget misses
-at the top with 176.6 ps of register skew at SS and 120.1 ps at FF, and slice
-3 62.8 ps after the register mean at SS. Flat timing misses setup at SS by
-6.1 ps in func on ``queue_count[2]_reg`` and hold at FF by 1.2 ps in func
-and 2.0 ps in capture on ``u_crossbar.slice_load_data[482]_reg`` to
-``u_slice3/load_data_in[98]_reg``. ``make views`` wrote and checked all 36
-views (``VIEWS PASS build/views: 36 views of ljd_slice, ljd_top``).
+of 14,089 points) and ``crossing_reset`` pass. The clock tree budget misses at
+the top with 176.6 ps of register skew at SS and 120.1 ps at FF, and slice 3
+62.8 ps after the register mean at SS. Flat timing misses setup at SS by 6.1
+ps in func and 5.7 ps in capture on ``queue_count[2]_reg`` and hold at FF by
+1.2 ps in func and 2.0 ps in capture on
+``u_crossbar.slice_load_data[482]_reg`` to ``u_slice3/load_data_in[98]_reg``.
+``make views`` wrote and checked all 36 views (``VIEWS PASS build/views: 36
+views of ljd_slice, ljd_top``).
 
 The figures of runs T26, T30 and T31 are compared in the following table.
 
