@@ -505,8 +505,10 @@ Run               Case            What it adds
                                   then the write-1 clear
 ``resets``        small           power-on, core reset alone and ring reset alone in mid-traffic, a transfer
                                   in the first cycle after each, the same resets in ``capture`` mode with
-                                  their release edges, the stream with no job after a core reset, and a
-                                  shift sequence with random ``scan_in`` ended by ``shift_hold``
+                                  their release edges, a core reset while the release pointer follows the
+                                  stream with every job sent at once after it, the stream with no job after
+                                  a core reset, and a shift sequence with random ``scan_in`` ended by
+                                  ``shift_hold``
 ``ring``          small           ring latency and node behaviour, two ``CONTROL`` writes in one gap with
                                   ``llr_shift`` 4 and then 10, ``JOBS_DONE`` and ``STATE`` once the pool is
                                   idle and after a ring reset alone

@@ -53,6 +53,7 @@ module ljd_tb;
   localparam int LONG_STALL       = 400;
   localparam int LAST_WORD_STALL  = 500;
   localparam int STREAM_SETTLE    = 200;
+  localparam int FOLLOW_RES       = 600;
   localparam int GATE_SETTLE      = 1000;
   localparam int OUTCOME_WAIT     = 4000;
   localparam real POOL_RATE      = 0.5;
@@ -1431,6 +1432,16 @@ module ljd_tb;
     wait_done(case_jobs, "after a ring reset in mid-traffic");
 
     run_capture_mode(half);
+
+    // Core reset while the release pointer steps. Job 0 lies ahead of the
+    // stream, so the pointer follows every RE taken. Jobs sent at once after
+    // the reset meet the pointer's first values and none may be late.
+    require(first_re_of(job_vector[0]) >= 2 * FOLLOW_RES, "has its first job too near the stream's start");
+    restart_case(16, 1);
+    wait_res(FOLLOW_RES, "stream behind a job ahead of it");
+    restart_case(16, case_jobs);
+    expect_jobs(0, case_jobs - 1);
+    wait_done(case_jobs, "after a core reset while the release pointer stepped");
 
     // Stream ahead of every job after a core reset. No job has passed since
     // the reset, so the release pointer holds at 0, the stream stops after
