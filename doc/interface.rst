@@ -558,3 +558,9 @@ The sixteen runs under sign-off pass its bench and coverage checks with a
 0.943 ns clock, and ``crossing_reset`` passes on its own. The cases use PRBs 0 to 45 and 205 to 255 of the estimate store. No run wraps
 the sequence numbers at 2^18, and no case saturates ``g00``, ``g11``, ``g01``
 or ``W``. The slice's unit testbench covers the saturating channels.
+
+The ``resets`` run's core reset while the release pointer follows the stream
+shows a release pointer pipeline that keeps state across the reset only
+through a job refused as late. Such a job must enter on a cycle at which the
+wrong pointer value lies ahead of its ``first_re``. Case ``small`` with the
+bench's timing has one, and a case with other job timing may have none.
