@@ -138,13 +138,12 @@ ECO_SCRIPTS := flow/pnr/eco_extract.tcl flow/pnr/eco_buffers.tcl flow/pnr/eco.tc
 # and the retry in the same session routed nearly the whole top again.
 TOP_ECO_BUFFERS := 0
 ECO_BUFFERS      = $(if $(filter ljd_top,$*),$(TOP_ECO_BUFFERS),0)
-ECO_STEPS        = eco_extract $(if $(filter 1,$(ECO_BUFFERS)),eco_buffers) eco $(if $(filter ljd_top,$*),eco_port_clock)
+ECO_STEPS        = eco_extract $(if $(filter 1,$(ECO_BUFFERS)),eco_buffers) eco
 
 build/%/9_eco.sha: build/%/9_route.odb $(SETTINGS) flow/pnr/levels/%.tcl $(ECO_SCRIPTS) flow/sdc/%.sdc $(MACRO_LIBS) FORCE
 	$(stamp)
 
-# The top's port registers then get faster clock paths
-build/ljd_top/9_eco.sha: flow/pnr/levels/ljd_top_hold.tcl flow/pnr/eco_port_clock.tcl $(SLICE_VIEWS)
+build/ljd_top/9_eco.sha: flow/pnr/levels/ljd_top_hold.tcl $(SLICE_VIEWS)
 
 build/%/9_eco.odb: build/%/9_eco.sha
 	for step in $(ECO_STEPS); do \

@@ -11,6 +11,47 @@
 set block [ord::get_db_block]
 
 # ============================================================================
+# Tree levels
+# ============================================================================
+
+# The tree builder leaves the level buffers of each tree within a few tens of
+# microns of its root, so a leaf far from the root hangs on a long repeated
+# wire and a leaf near it on a short one. The ungated core_clock_regs
+# registers spread over 184.7 ps at SS in run T30. Each level buffer moves
+# to the centre of its loads, deepest level first, before the repeaters
+# below are placed. Each leaf's path then runs out along shared branches.
+set level_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_([1-9][0-9]*)_} [$inst getName] -> depth]
+      && [[$inst getMaster] getName] eq $cts_buffer} {
+    dict lappend level_buffers $depth $inst
+  }
+}
+set moved 0
+foreach depth [lsort -integer -decreasing [dict keys $level_buffers]] {
+  foreach inst [dict get $level_buffers $depth] {
+    set xs {}
+    set ys {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load getInst] eq $inst} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    incr moved
+  }
+}
+puts "Moved $moved level buffers to their loads' centres"
+detailed_placement
+
+# ============================================================================
 # Long tree nets
 # ============================================================================
 
@@ -176,6 +217,62 @@ foreach depth [lsort -integer [dict keys $depths]] {
       [$gate getName] $depth [llength [dict get $sinks $gate]] $deficit [$root getName] $stages]
   }
 }
+
+# ============================================================================
+# Early leaves
+# ============================================================================
+
+# A gate's chain brings the mean of its registers to the root's, but within a
+# tree the leaves nearest its source still run ahead, up to 94 ps before the
+# register mean at SS on the tree stage's estimate. Each leaf whose registers
+# start more than leaf_early_limit ahead of the mean of all clk registers gets
+# the chain that brings its first register within it.
+set leaf_early_limit 35.0
+estimate_parasitics -placement
+set clock_registers {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set cell  [[$iterm getInst] getMaster]
+  if {![$cell isBlock] && ![string match ICG* [$cell getName]]} {
+    dict set clock_registers $iterm 1
+  }
+}
+set register_mean [mean_arrival [dict keys $clock_registers]]
+
+set early_leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || [[[$driver getInst] getMaster] getName] ne $cts_buffer} {
+    continue
+  }
+  set loads [lmap load [$net getITerms] {
+    if {$load eq $driver} continue
+    set load
+  }]
+  set registers [lmap load $loads {
+    if {![dict exists $clock_registers $load]} continue
+    set load
+  }]
+  if {![llength $registers] || [llength $registers] != [llength $loads]} {
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap iterm $registers {pin_arrival $iterm}]]
+  set deficit  [expr {$register_mean - $leaf_early_limit - $earliest}]
+  if {$deficit > 0} {
+    lappend early_leaves [list [$driver getInst] [expr {int(ceil($deficit / $stage_delay))}] $deficit]
+  }
+}
+set padded 0
+foreach leaf $early_leaves {
+  lassign $leaf buffer stages deficit
+  lassign [$buffer getLocation] x y
+  insert_chain [$buffer findITerm A] $x $y $stages
+  incr padded $stages
+}
+puts [format "Put %d buffers ahead of %d leaves over %.0f ps ahead of the register mean of %.1f ps" \
+  $padded [llength $early_leaves] $leaf_early_limit $register_mean]
+detailed_placement
 
 # ============================================================================
 # Slice clocks

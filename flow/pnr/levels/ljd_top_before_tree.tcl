@@ -4,13 +4,13 @@
 
 # At the top, each slice's root clock gate drives that slice's clock pin
 # alone. The gate moves beside the pin, so the slice clock leaves the top's
-# tree there and its wire to the slice is short. Its enable register moves
-# with it, so that the enable spends only the gate's setup after the register.
-set registers {}
-foreach cell [all_registers -edge_triggered -cells] {
-  dict set registers [sta::sta_to_db_inst $cell] 1
-}
-
+# tree there and its wire to the slice is short.
+#
+# The gate's enable register stays among the core registers. Moved beside
+# the gate, it hung alone on the ungated tree up to 131 ps after the
+# register mean at SS. The gate's clock runs about 300 ps ahead of the
+# register mean, and the long enable wire still kept 127 ps of setup at SS
+# on the tree stage's estimate.
 set slices [get_cells -hierarchical -filter "ref_name == ljd_slice"]
 foreach pin [get_pins -of_objects $slices -filter is_clock] {
   set iterm  [sta::sta_to_db_pin $pin]
@@ -24,12 +24,5 @@ foreach pin [get_pins -of_objects $slices -filter is_clock] {
   $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y + $height}]
   $gate setPlacementStatus PLACED
   puts "Moved [$gate getName] beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-
-  set enable [[[$gate findITerm ENA] getNet] getFirstOutput]
-  if {$enable ne "NULL" && [dict exists $registers [$enable getInst]]} {
-    [$enable getInst] setLocation $x [expr {$y + 2 * $height}]
-    [$enable getInst] setPlacementStatus PLACED
-    puts "Moved [[$enable getInst] getName] beside it"
-  }
 }
 detailed_placement

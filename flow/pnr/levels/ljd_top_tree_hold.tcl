@@ -3,6 +3,42 @@
 # ============================================================================
 
 # ============================================================================
+# SRAM clock trim
+# ============================================================================
+
+# The branch rounds can move a late SRAM one tree net up in their fourth
+# round and leave no round to add delay after it. This put
+# u_llr_merge.u_high.u_macro 63 ps ahead of the register mean at SS on a
+# tree stage probe, past the memories' window of 60 ps. Each SRAM more than
+# half a stage ahead of its target gets buffers ahead of its branch's last
+# buffer, as far as its read paths keep sram_setup_keep.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+set register_mean [mean_arrival [dict keys $clock_registers]]
+dict for {index branch} $branches {
+  lassign $branch sram iterms
+  set arrival [get_property [iterm_pin [lindex $iterms 0]] arrival_max_rise]
+  set outputs {}
+  foreach iterm [[[lindex $iterms 0] getInst] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  set latest [expr {$arrival + [worst_slack $outputs] - $sram_setup_keep}]
+  set target [expr {min($register_mean - $sram_clock_early, $latest)}]
+  set stages [expr {int(round(($target - $arrival) / $stage_delay))}]
+  if {$stages < 1} {
+    continue
+  }
+  set last [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+  lassign [$last getLocation] x y
+  insert_chain [$last findITerm A] $x $y $stages
+  puts [format "SRAM %s at %+.1f ps against the register mean, %d buffers" \
+    $sram [expr {$arrival - $register_mean}] $stages]
+}
+detailed_placement
+
+# ============================================================================
 # Port registers
 # ============================================================================
 
