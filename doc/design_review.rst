@@ -428,12 +428,12 @@ which runs pass and which have not been run yet.
 |                          | 55.6 ps at sign-off (run T24), so they got none  |            |                                            |                                |
 |                          | and missed hold at FF in runs T20 to T25.        |            |                                            |                                |
 +--------------------------+--------------------------------------------------+------------+--------------------------------------------+--------------------------------+
-| V39 Register skew from   | The own clock tree check reads 156.0 ps of       | medium     | None yet. A tree whose levels follow the   | Own clock tree check on run    |
-| far leaves               | register skew at SS in func mode on run T26's    |            | sinks' spread, or a leaf placed at its     | T26's tree stage database with |
-|                          | tree stage, against a budget of 90 ps. The       |            | cluster's centre with one repeated trunk a | placement parasitics. Open.    |
-|                          | ungated core_clock_regs tree has its three       |            | branch, is the next attempt at the tree    |                                |
-|                          | buffered levels within about 50 um of the clock  |            | stage.                                     |                                |
-|                          | multiplexer near the die's centre, and leaves up |            |                                            |                                |
+| V39 Register skew from   | The own clock tree check reads 156.0 ps of       | medium     | Commit 2415ba2 moves each level buffer of  | Run T32, final database with   |
+| far leaves               | register skew at SS in func mode on run T26's    |            | the top's trees to the centre of its       | the finish stage's extraction: |
+|                          | tree stage, against a budget of 90 ps. The       |            | loads, keeps the slice clock enable        | 116.1 ps at SS and 76.9 ps at  |
+|                          | ungated core_clock_regs tree has its three       |            | registers among the core registers and     | FF, slice 3 22.6 ps after the  |
+|                          | buffered levels within about 50 um of the clock  |            | pads leaves over 35 ps ahead of the        | mean. Not signed off. Open at  |
+|                          | multiplexer near the die's centre, and leaves up |            | register mean.                             | SS.                            |
 |                          | to 150 um away hang on repeated wire.            |            |                                            |                                |
 |                          | u_dispatcher.slice_clock_enable[0]_reg sits at x |            |                                            |                                |
 |                          | = 141 um and arrives 178 ps after its level-3    |            |                                            |                                |

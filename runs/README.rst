@@ -151,6 +151,14 @@ T30       ljd_top    GDS, sign-off     +9.9        0.0         -6.1    0        
                                                                                                     on clocks and record
 T31       ljd_top    GDS, sign-off     +6.0        0.0         +0.27   0         0      7,699 um2   ``release.rst``, eco of T30,
                                                                                                     SLVT port register clocks
+S14       ljd_slice  GDS, sign-off     +15.7       0.0         +0.08   0         0      4,698 um2   ``top_t32.rst``, rebuild of
+                                                                                                    S13, same figures
+T32       ljd_top    clock tree        -117.0      -1.114      -5.4    none      none   7,690 um2   ``top_t32.rst``, levels at
+                                                                                                    their loads, early leaves
+T32       ljd_top    global route      -18.8       -0.022      -11.9   0         none   7,912 um2   ``top_t32.rst``, 5.00% hold
+                                                                                                    buffers
+T32       ljd_top    GDS, finish       +6.0        0.0         -7.0    0         0      7,912 um2   ``top_t32.rst``, flow's
+                                                                                                    extraction, not signed off
 ========  =========  ================  ==========  ==========  ======  ========  =====  ==========  =============================
 
 Run T5 places the committed RTL and synthesis script of run S4 on the top
